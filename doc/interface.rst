@@ -6,8 +6,9 @@ cells, plus one halo cell on each side, compares them with a dictionary of
 6,144 road masks, and returns one 24-bit track for each cell. This document
 gives everything that can be seen at the ports and through the ring
 registers. A bench written from it alone must be able to predict every
-output bit. Sizes below are for the planned ``PHI_CELLS = 8``. The design
-accepts 6 to 10.
+output bit. Sizes below are for ``PHI_CELLS = 6`` where a figure depends on it. The design
+accepts 6 to 10, and the block is built with ``PHI_CELLS = 6``, the size
+that came nearest to the planned instance count at the first synthesis.
 
 Ports
 -----
@@ -118,8 +119,8 @@ Ports
 
 Every output is driven by a register, except ``pix_ready``, which is a
 register ANDed with the synchronized core reset so that it falls as soon as
-``rst_core_n`` is asserted. Inputs other than the clocks and resets are
-sampled by a register at the pins.
+``rst_core_n`` is asserted. Inputs other than the clocks, the resets and the
+scan ports are sampled by a register at the pins.
 
 Cells and pixels
 ----------------
@@ -153,8 +154,8 @@ Pixel stream
 
 An event is three beats of ``pix_data``. Event bit ``i`` travels in beat
 ``i mod 3`` on pin ``floor(i / 3)``, so pin ``j`` of beat ``k`` carries event
-bit ``3j + k``. With 8 cells the event has 640 bits on pins 0 to 213, and pins
-214 to 255 are ignored. ``pix_last`` is high on the third beat and low on the
+bit ``3j + k``. With 6 cells the event has 512 bits on pins 0 to 170, and
+pins 171 to 255 are ignored. ``pix_last`` is high on the third beat and low on the
 others. A beat is taken at a rising edge of ``clk_core`` where ``pix_valid`` and
 ``pix_ready`` are both high. The source may insert idle cycles between beats
 and between events.
@@ -171,23 +172,30 @@ stopped. That event is dropped without counting an error.
 Admission
 ---------
 
-``pix_ready`` is a register. It is high in a cycle when, at the rising edge
-that starts the cycle, the core was out of reset and one of the following
-held:
+``pix_ready`` is a register. Its value in a cycle is decided from the state
+that the edge starting the cycle leaves behind, counting the beat taken at
+that edge. It is high when the core is out of reset and one of the following
+holds:
 
-* a buffer had taken the first or second beat of an event (the other beats
-  of that event are taken without a stall, whether or not ``run`` is set);
-* the loader was discarding, and ``run`` was set;
-* ``run`` was set, a pixel buffer was free, no full buffer was waiting for
-  its sweep, and either no sweep was running or the running sweep's address
-  was 250 or more.
+* the current event has had its first or second beat taken (its other beats
+  are then taken without a stall, whether or not ``run`` is set);
+* the loader is discarding, and ``run`` is set;
+* ``run`` is set, a pixel buffer is free, no full buffer waits for its
+  sweep, and either no sweep runs or the running sweep's address in this
+  cycle is 251 or more.
 
 So while events arrive back to back, the next event's first beat can be
-taken at address 251 of the running sweep at the earliest, its last beat at
-address 253, and its sweep follows the running one without a gap. An early
-source waits at the port. The sweep of a full buffer starts one cycle after
-the buffer fills when no sweep runs, and right after address 255 of the
-running sweep otherwise.
+taken at the edge that ends address 251 of the running sweep at the
+earliest, and its last beat at the edge that ends address 253. An early
+source waits at the port.
+
+Every sweep starts at a fixed time after its event's last beat. The sweep's
+address 0 is presented to the SRAMs in the third cycle after the cycle that
+took the last beat. With the earliest admission above, that is the cycle
+after address 255 of the running sweep, so back-to-back sweeps follow each
+other without a gap. Because the start does not depend on whether the
+pipeline was idle, slices that take an event in the same cycle sweep it in
+the same cycles, also after one of them was reset or stopped.
 
 Dictionary and masks
 --------------------
@@ -298,15 +306,18 @@ Halo exchange
 In every event, also when no track was found, ``halo_w_out_valid`` and
 ``halo_e_out_valid`` are high for exactly one cycle, the send cycle ``S``,
 with the unresolved tracks of cells 1 and ``PHI_CELLS`` on the data ports. The
-send cycle is a fixed number of cycles after the event's sweep. The data
-ports hold their value until the next send.
+send cycle comes ``ceil(PHI_CELLS / 2) + 8`` cycles after the cycle in which
+the sweep presents address 255 (11 cycles with 6 cells). The data ports hold
+their value until the next send.
 
 A neighbour strobe is taken when ``halo_x_in_valid`` is high at the rising
 edge ending cycle ``S + d`` with ``-w <= d <= w``, where ``w`` is
 ``HALO_WINDOW``. The data is taken with the first such strobe, and later
 strobes in the window are ignored. Strobes outside any window are ignored. A
 side with no strobe in its window counts one in ``HALO_W_MISSING`` or
-``HALO_E_MISSING`` and its track counts as not found. Slices that take each
+``HALO_E_MISSING`` and its track counts as not found. The window of an event
+is the value of ``HALO_WINDOW`` when its sweep presents address 255, so a
+later write applies from the next event on. Slices that take each
 event in the same cycle send in the same cycle, so ``d = 0`` between them.
 
 Output
@@ -315,8 +326,9 @@ Output
 The resolved tracks leave on ``trk_data`` with a one-cycle ``trk_valid`` strobe,
 once per accepted event. ``trk_data`` holds its value until the next strobe.
 The latency, from the cycle that takes an event's last beat to the cycle in
-which ``trk_valid`` is high, is at most 280 cycles for every legal setting
-(see the latency table in the plan). ``LATENCY_LAST`` and ``LATENCY_MAX``
+which ``trk_valid`` is high, is ``268 + ceil(PHI_CELLS / 2) + w`` cycles, the
+same for every arrival pattern: 271 to 274 cycles with 6 cells, against the
+limit of 280. The latency table of the plan breaks it down. ``LATENCY_LAST`` and ``LATENCY_MAX``
 report it.
 
 Configuration ring
@@ -328,7 +340,11 @@ header and four data words, data word 0 first. Data words carry a 64-bit
 value, word ``k`` holding bits ``16k + 15`` to ``16k``. Register accesses use
 bits 15:0 only. A node takes a header only after ``ring_in_valid`` has been
 low for at least one cycle since its last packet or its reset. A packet whose
-valid drops before its fifth word is discarded.
+valid drops before its fifth word is discarded, and words that follow a
+packet without a low cycle between are discarded too. A word on
+``ring_in_data`` in cycle ``t`` that is passed on appears on
+``ring_out_data`` in cycle ``t + 5``, and a packet is passed on only when all
+five of its words arrived, so a cut packet leaves nothing behind.
 
 .. list-table:: Ring header
    :header-rows: 1
@@ -373,10 +389,18 @@ except in these cases:
      - same
 
 The node is busy from the header of a packet that it performs until that
-packet has left. A performed packet leaves when the access is finished and
-neither an arriving packet nor a passed one is in the node. A controller that
-waits for each packet to come back around the ring before sending the next
-never meets a busy node.
+packet has left. A performed packet leaves once the handshake with the core
+has finished, no word is in the node, and ``ring_out_valid`` was low in the
+cycle before. If a word arrives in the first two cycles of that packet, the
+packet is cut after one or two words (the next node discards it) and sent
+again whole once the node is empty. A controller that waits for each packet
+to come back around the ring before sending the next never meets a busy node
+or a cut packet.
+
+In a response to a performed request the header has the response bit set,
+the core's error bit in place of the incoming one, and hop count 0. A
+performed broadcast write stays a request, with the core's error bit ORed
+into the header. A refused read returns zero data.
 
 The ring node hands each access to the core over a four-phase handshake:
 request up, acknowledge up, request down, acknowledge down. The core performs
@@ -390,14 +414,20 @@ that meets its reset:
   acknowledgement and its response through the reset;
 * only a request that rises after the core leaves reset is performed.
 
+During a core reset the acknowledge falls only once the request is down, so
+a handshake that the reset interrupts is finished normally afterwards. A
+request counts as already up at release when the core saw it up, and had not
+acknowledged it, in any cycle of its reset. A dictionary write that meets
+the reset is neither written nor acknowledged, and is refused after release.
+
 Registers
 ---------
 
 Registers are 16 bits wide, in the core clock domain. A read of an unknown
 address, or a write to an unknown or read-only one, returns the error bit
-and changes nothing. Counters are 32 bits: a read of the low half returns
-bits 15:0 and captures bits 31:16, which a later read of the high half
-returns. Counters wrap, and only a core reset clears them.
+and changes nothing. Counters are 32 bits, with the low half at the even
+address: a read of the low half returns bits 15:0 and captures bits 31:16,
+which a later read of the high half returns. Counters wrap, and only a core reset clears them.
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +445,7 @@ returns. Counters wrap, and only a core reset clears them.
    * - 0x01
      - ``STATUS``
      - RO
-     - 0
+     - 0x0030
      - bit 0 sweep running, bit 1 clear busy, bit 2 buffer A holds an event,
        bit 3 buffer B holds an event, bit 4 loader discarding, bit 5 idle
    * - 0x02
@@ -427,7 +457,7 @@ returns. Counters wrap, and only a core reset clears them.
      - ``DICT_ADDRESS``
      - RW
      - 0
-     - bits 11:8 SRAM (0 to 11), bits 7:0 word address
+     - bits 11:8 SRAM (0 to 11), bits 7:0 word address, bits 15:12 read 0
    * - 0x06
      - ``DICT_WORD``
      - RW
@@ -462,15 +492,20 @@ returns. Counters wrap, and only a core reset clears them.
      - ``LATENCY_LAST``
      - RO
      - 0
-     - latency of the last event, in core cycles
+     - bits 8:0, latency of the last event in core cycles
    * - 0x1B
      - ``LATENCY_MAX``
      - RO
      - 0
-     - largest latency since reset
+     - bits 8:0, largest latency since reset
 
 The design is idle (``STATUS`` bit 5) when no sweep runs, both buffers are
-empty, no beat of an event has been taken and the matchers hold no masks.
+empty, no beat of an event has been taken and no mask stage or matcher holds
+masks. The bit is registered, so it follows the state one cycle late. Events
+use buffers A and B in turn, and a buffer counts as holding its event from
+the last beat until the last masks of its sweep have left every select
+stage. Register bits that the table does not name read 0 and are ignored on
+a write. A counter's captured high half reads 0 after reset.
 
 A write of ``DICT_WORD`` stores the packet's 64 data bits at
 ``DICT_ADDRESS`` and a read returns the word stored there. Either access then
@@ -484,18 +519,23 @@ A write of ``CONTROL`` with ``clear`` set starts a clear, which writes zeros to
 every word of all twelve SRAMs in 256 core cycles, with ``STATUS`` bit 1 high.
 A zero word holds two invalid masks. A write of ``CONTROL`` that sets ``run``
 or ``clear`` while a clear is busy, or sets ``clear`` while ``run`` is set or
-the design is not idle, is refused as above, and changes neither bit.
+the design is not idle, is refused as above, and changes neither bit. A
+write that sets both bits is refused too.
 Clearing ``run`` stops admission. Events already taken are finished and sent.
 
 Resets
 ------
 
 ``rst_core_n`` and ``rst_ring_n`` are asserted asynchronously and released
-through a synchronizer in their own domain. The core reset must be held for
-at least 16 core cycles with ``clk_core`` running.
+through a synchronizer in their own domain. A reset pulse of any length is
+taken, and the clocks run during reset. In the core, ``pix_ready`` falls as
+soon as ``rst_core_n`` falls, and every core register is reset from the
+second rising edge of ``clk_core`` after the pin falls to the third after
+it rises. In the ring node every register is reset from the first rising
+edge of ``clk_ring`` after the pin falls to the second after it rises.
 
-A core reset alone stops the sweep, empties both pixel buffers, clears the
-pipeline, counters and registers to their reset values, and drops
+A core reset alone stops the sweep and any clear, empties both pixel
+buffers, clears the pipeline, counters and registers to their reset values, and drops
 ``pix_ready`` at once and ``trk_valid`` and the halo strobes within two cycles.
 The SRAM contents survive. After release the loader discards up to the next
 ``pix_last`` (see the pixel stream) and ``run`` is clear. A ring access meets
@@ -506,7 +546,9 @@ within two ring cycles and discards any packet in the node. A request that
 the node had raised falls, and the core completes that handshake without
 performing anything more, so no access is half done or repeated. After
 release the node waits for the core's acknowledge to be down and for
-``ring_in_valid`` to be low before it takes a new packet.
+``ring_in_valid`` to be low before it takes a new packet. It watches
+``ring_in_valid`` during its reset, so a header in the first cycle after
+release is taken if the input was low in the last cycle of the reset.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``pix_ready`` is low during a core reset, and the ring node neither takes nor
