@@ -24,7 +24,7 @@ def event(pixels):
     return value
 
 
-FULL_EVENT = (1 << 640) - 1
+FULL_EVENT = (1 << (model.CELL_BITS * (model.PHI_CELLS + 2))) - 1
 
 CASES = []
 
@@ -40,7 +40,7 @@ case(
     "tie across bank halves, mask 84 over mask 240",
     [(6, 3, 0, 0xB44A98BA), (0, 10, 0, 0x944A9A3A)],
     [(3, 1), (3, 10), (3, 29), (3, 31), (3, 60)],
-    [0, 0, 0xE9BA63, 0, 0, 0, 0, 0],
+    [0, 0, 0xE9BA63, 0, 0, 0],
     0, 0,
 )
 
@@ -50,7 +50,7 @@ case(
     "single bin-0 mask found in cell 1",
     [(9, 200, 1, 0x8014504D)],
     [(0, 2), (2, 9), (1, 16), (2, 50)],
-    [0x81CD41, 0, 0, 0, 0, 0, 0, 0],
+    [0x81CD41, 0, 0, 0, 0, 0],
     0x81CD41, 0,
 )
 
@@ -61,7 +61,7 @@ case(
     "tolerant three-of-four match over a strict mask",
     [(2, 40, 0, 0xE759691C), (3, 41, 1, 0xA959691C)],
     [(5, 3), (6, 30), (4, 61)],
-    [0, 0, 0, 0, 0xCF9CA4, 0, 0, 0],
+    [0, 0, 0, 0, 0xCF9CA4, 0],
     0, 0,
 )
 
@@ -72,7 +72,7 @@ case(
     "SL3 offsets 3 and 20 never hit",
     [(0, 0, 0, 0x9E602E0C), (11, 0, 1, 0x9D602E51), (5, 1, 1, 0xE5602E51)],
     [(4, 4), (3, 8), (5, 37), (3, 49), (5, 53)],
-    [0, 0, 0, 0xCAD1B8, 0, 0, 0, 0],
+    [0, 0, 0, 0xCAD1B8, 0, 0],
     0, 0,
 )
 
@@ -83,13 +83,14 @@ case(
     "slope 3 and offset 24 never hit",
     [(1, 0, 1, 0x9F294BA8), (6, 50, 0, 0x9F294A2B), (8, 255, 1, 0x9FC14A28), (4, 100, 0, 0x8205CD10)],
     None,
-    [0x859035] * 8,
+    [0x859035] * 6,
     0x859035, 0x859035,
 )
 
 # Clone pairs inside the slice
 # Cells 2 and 3 share SL3 pixel 56 of cell 2 with equal bins, so cell 2 is
 # kept. Cells 5 and 6 share pixel 49 of cell 6 and cell 6 has the higher bin.
+# Cell 6 is also the east edge cell, and its track goes to halo_e_out.
 INSIDE_CLONES = [(0, 5, 0, 0x8C421035), (7, 5, 1, 0xAC7BDF15), (11, 255, 0, 0x835294CC), (3, 128, 1, 0xA4A5282C)]
 INSIDE_PIXELS = [
     (2, 0), (2, 8), (2, 16), (2, 56),
@@ -100,33 +101,33 @@ INSIDE_PIXELS = [
 case(
     "clone pairs inside the slice",
     INSIDE_CLONES, INSIDE_PIXELS,
-    [0, 0x99B541, 0, 0, 0, 0xC9ACA1, 0, 0],
-    0, 0,
+    [0, 0x99B541, 0, 0, 0, 0xC9ACA1],
+    0, 0xC9ACA1,
 )
 
 # Clone pairs across the edges
 # Cell 1 pairs with the west halo track through pixel 60 of cell 0, and
-# cell 8 with the east halo track through pixel 43 of cell 9.
+# cell 6 with the east halo track through pixel 43 of cell 7.
 EDGE_CLONES = [(10, 77, 0, 0xA94A521A), (5, 77, 1, 0x89B5ACC4)]
-EDGE_PIXELS = [(1, 1), (1, 9), (1, 19), (0, 60), (9, 6), (9, 14), (9, 35), (9, 43)]
+EDGE_PIXELS = [(1, 1), (1, 9), (1, 19), (0, 60), (7, 6), (7, 14), (7, 35), (7, 43)]
 case(
     "edge pairs with equal bins, the west track kept",
     EDGE_CLONES, EDGE_PIXELS,
-    [0, 0, 0, 0, 0, 0, 0, 0x93C4B3],
+    [0, 0, 0, 0, 0, 0x93C4B3],
     0xD39A49, 0x93C4B3,
     west_halo=0x93BA1B, east_halo=0xD32400,
 )
 case(
-    "edge pairs, own cell 1 wins and own cell 8 loses",
+    "edge pairs, own cell 1 wins and own cell 6 loses",
     EDGE_CLONES, EDGE_PIXELS,
-    [0xD39A49, 0, 0, 0, 0, 0, 0, 0],
+    [0xD39A49, 0, 0, 0, 0, 0],
     0xD39A49, 0x93C4B3,
     west_halo=0x91BA1B, east_halo=0xD52400,
 )
 case(
     "edge pairs with both halo tracks absent",
     EDGE_CLONES, EDGE_PIXELS,
-    [0xD39A49, 0, 0, 0, 0, 0, 0, 0x93C4B3],
+    [0xD39A49, 0, 0, 0, 0, 0x93C4B3],
     0xD39A49, 0x93C4B3,
 )
 
@@ -137,7 +138,7 @@ case(
     "tolerant neighbours without SL3 hit both kept",
     [(2, 9, 0, 0xD463193D), (8, 9, 1, 0xF96B5B1D)],
     [(4, 4), (4, 12), (4, 30), (5, 5), (5, 13), (5, 33)],
-    [0, 0, 0, 0xA8BD64, 0xF29D6C, 0, 0, 0],
+    [0, 0, 0, 0xA8BD64, 0xF29D6C, 0],
     0, 0,
 )
 

@@ -6,7 +6,7 @@ import os
 import sys
 from collections import namedtuple
 
-PHI_CELLS = 8
+PHI_CELLS = 6
 CELL_BITS = 64
 SRAM_COUNT = 12
 SRAM_WORDS = 256
