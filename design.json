@@ -25,7 +25,7 @@
     {
       "port": "clk_core",
       "period_ns": 0.98,
-      "target_ns": 0.943
+      "target_ns": 0.98
     },
     {
       "port": "clk_ring",
@@ -45,7 +45,34 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "fornax_lnk_tb",
+    "files": [
+      "tb/neighbour_slice.sv",
+      "tb/ring_node_model.sv",
+      "tb/fornax_lnk_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 12,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=paced",
+      "+test=framing",
+      "+test=halo",
+      "+test=restart",
+      "+test=dictionary",
+      "+test=ties",
+      "+test=clones",
+      "+test=ring",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=ring_reset"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/fornax_model.py",
   "macros": [

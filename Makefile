@@ -1,0 +1,34 @@
+# Fornax-LNK build and checks. Tool-specific recipes live in tools/tools.mk.
+
+SHELL := /bin/bash
+BUILD ?= build
+SIGNOFF_CONFIG := signoff/fornax_lnk.toml
+PYTHON ?= python3
+
+.PHONY: all ci model cases check-model bench mutants early check-floorplan equiv signoff clean
+
+all: place
+
+include tools/tools.mk
+include flow/flow.mk
+
+# Reference model and generated cases
+check-model:
+	$(PYTHON) model/check_model.py
+	$(PYTHON) model/make_cases.py --check
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+# Front-end sign-off: lock, design and bench (mutants once the bench passes)
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+# Everything that runs on each landing
+ci: check-tools check-model bench place early equiv check-floorplan
+
+clean:
+	rm -rf $(BUILD)/*
