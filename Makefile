@@ -11,6 +11,7 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+-include scripts/checks.mk
 
 # Reference model and generated cases
 check-model:

@@ -103,11 +103,13 @@ module fornax_lnk #(
     // mask group buses, index 0 from the bank and k from stage k
     wire [STAGES:0]           west_valid;
     wire [STAGES:0]           west_tag;
+    wire [2*STAGES+1:2]       west_select_tag;
     wire [STAGES:0]           west_last;
     wire [8*STAGES+7:0]       west_address;
     wire [384*STAGES+383:0]   west_masks;
     wire [STAGES:0]           east_valid;
     wire [STAGES:0]           east_tag;
+    wire [2*STAGES+1:2]       east_select_tag;
     wire [STAGES:0]           east_last;
     wire [8*STAGES+7:0]       east_address;
     wire [384*STAGES+383:0]   east_masks;
@@ -347,6 +349,7 @@ module fornax_lnk #(
                 .in_masks(west_masks[384*(k-1) +: 384]),
                 .out_valid(west_valid[k]),
                 .out_tag(west_tag[k]),
+                .out_select_tag(west_select_tag[2*k +: 2]),
                 .out_last(west_last[k]),
                 .out_address(west_address[8*k +: 8]),
                 .out_masks(west_masks[384*k +: 384]),
@@ -378,6 +381,7 @@ module fornax_lnk #(
                 .in_masks(east_masks[384*(k-1) +: 384]),
                 .out_valid(east_valid[k]),
                 .out_tag(east_tag[k]),
+                .out_select_tag(east_select_tag[2*k +: 2]),
                 .out_last(east_last[k]),
                 .out_address(east_address[8*k +: 8]),
                 .out_masks(east_masks[384*k +: 384]),
@@ -422,12 +426,12 @@ module fornax_lnk #(
                 .clk_gated(gated_clk),
                 .rst(rst),
                 .west_valid(west_valid[WEST_STAGE]),
-                .west_tag(west_tag[WEST_STAGE]),
+                .west_tag(west_select_tag[2*WEST_STAGE + (c - 1) % 2]),
                 .west_last(west_last[WEST_STAGE]),
                 .west_address(west_address[8*WEST_STAGE +: 8]),
                 .west_masks(west_masks[384*WEST_STAGE +: 384]),
                 .east_valid(east_valid[EAST_STAGE]),
-                .east_tag(east_tag[EAST_STAGE]),
+                .east_tag(east_select_tag[2*EAST_STAGE + (PHI_CELLS - c) % 2]),
                 .east_last(east_last[EAST_STAGE]),
                 .east_address(east_address[8*EAST_STAGE +: 8]),
                 .east_masks(east_masks[384*EAST_STAGE +: 384]),

@@ -11,6 +11,7 @@ module mask_stage (
     input      [383:0] in_masks,
     output reg         out_valid,
     output reg         out_tag,
+    output reg [1:0]   out_select_tag,
     output reg         out_last,
     output reg [7:0]   out_address,
     output reg [383:0] out_masks,
@@ -28,6 +29,16 @@ module mask_stage (
             out_tag <= in_tag;
             out_last <= in_last;
         end
+    end
+
+    // The tag picks buffer A or B for 192 window bits in each matcher it
+    // feeds, so each of the two matchers gets its own copy of the register
+    // and the next stage keeps out_tag.
+    always @(posedge clk) begin
+        if (rst)
+            out_select_tag <= 2'b00;
+        else
+            out_select_tag <= {in_tag, in_tag};
     end
 
     // address and masks, on the gated clock
