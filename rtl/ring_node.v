@@ -205,7 +205,7 @@ module ring_node (
                     if (~line_1_valid) begin
                         state <= IDLE;
                     end else begin
-                        request_data[16 * word_index +: 16] <= line_1_data;
+                        request_data <= {line_1_data, request_data[63:16]};
                         if (word_index == 2'd3) begin
                             state <= ASK;
                             request <= 1'b1;
