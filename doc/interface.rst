@@ -502,7 +502,7 @@ which a later read of the high half returns. Counters wrap, and only a core rese
 The design is idle (``STATUS`` bit 5) when no sweep runs, both buffers are
 empty, no beat of an event has been taken and no mask stage or matcher holds
 masks. The bit is registered, so it follows the state one cycle late. Events
-use buffers A and B in turn, and a buffer counts as holding its event from
+use buffers A and B in turn, starting with A after a core reset, and a buffer counts as holding its event from
 the last beat until the last masks of its sweep have left every select
 stage. Register bits that the table does not name read 0 and are ignored on
 a write. A counter's captured high half reads 0 after reset.
@@ -514,6 +514,7 @@ incremented. The dictionary is only accessed while ``run`` is clear, the
 design is idle and no clear is busy. Otherwise the access is refused: it
 returns the error bit, counts in ``REFUSED`` and leaves the dictionary and
 ``DICT_ADDRESS`` unchanged. An SRAM number of 12 or more is also refused.
+``DICT_ADDRESS`` itself can be written at any time.
 
 A write of ``CONTROL`` with ``clear`` set starts a clear, which writes zeros to
 every word of all twelve SRAMs in 256 core cycles, with ``STATUS`` bit 1 high.
@@ -544,11 +545,16 @@ the core reset as stated under the configuration ring.
 A ring reset alone returns the ring node to idle, drops ``ring_out_valid``
 within two ring cycles and discards any packet in the node. A request that
 the node had raised falls, and the core completes that handshake without
-performing anything more, so no access is half done or repeated. After
-release the node waits for the core's acknowledge to be down and for
+performing anything more, so no access is half done or repeated.
+
+The node's reset ends at the second rising edge of ``clk_ring`` after
+``rst_ring_n`` rises. A word that arrives at that edge or earlier is not
+taken, because the logic behind the port is still in reset. After the reset
+ends the node waits for the core's acknowledge to be down and for
 ``ring_in_valid`` to be low before it takes a new packet. It watches
-``ring_in_valid`` during its reset, so a header in the first cycle after
-release is taken if the input was low in the last cycle of the reset.
+``ring_in_valid`` during its reset, so a header at the first edge after the
+reset ends (the third after the pin rises) is taken if the input was low at
+the edge before.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``pix_ready`` is low during a core reset, and the ring node neither takes nor
