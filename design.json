@@ -56,7 +56,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 12,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -65,8 +65,8 @@
       "+test=halo",
       "+test=restart",
       "+test=dictionary",
-      "+test=ties",
-      "+test=clones",
+      "+test=tracks",
+      "+test=selects",
       "+test=ring",
       "+test=registers",
       "+test=core_reset",
