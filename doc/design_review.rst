@@ -1,0 +1,199 @@
+Fornax-LNK design review
+========================
+
+The plan was reviewed before design work, at eight cells, against concrete
+cases worked through it step by step. Each finding below keeps its failing
+case and its severity. The fix is given as built at six cells, in the
+Fornax-LNK interface specification and the Fornax-LNK plan, with the run or
+check that covers it. Bench runs are named by their ``+test`` argument.
+Figures that need a routed layout are marked as not yet measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - DR-01
+     - With ``pix_valid`` held high, the next event fills the free buffer a
+       few cycles after the last one but waits a whole sweep, so latency
+       reaches about 520 cycles while events still leave every 256.
+     - high
+     - ``pix_ready`` admits an event only from address 251 of the running
+       sweep, and every sweep presents address 0 exactly three cycles after
+       its last beat. The latency is 271 + ``HALO_WINDOW`` for every
+       arrival pattern, and the rest of an admitted event is taken without
+       a stall.
+     - ``workload``: ``pix_valid`` held high, events sent 256 cycles apart,
+       latency 272 at ``HALO_WINDOW`` 1. ``paced``: events offset by -20
+       to +20 cycles from the 256-cycle grid. Every run checks the latency
+       of each event.
+   * - DR-02
+     - A stage with 715 ps of logic needs about 1,010 ps at SS with the
+       flop, setup, uncertainty, derates and skew reserve, 67 ps more than
+       943 ps.
+     - high
+     - At most 650 ps of logic per stage at SS. Each mask stage keeps a
+       copy of its tag for each matcher that it feeds, which cuts the
+       fan-out that made up most of the select stage's delay at placement. The select may still be
+       split into two stages at the cost of one cycle.
+     - ``runs/placement.rst``: placed WNS +65.4 ps at 943 ps with ideal
+       clocks, before the tag copy. The select stage carried about 740 ps
+       and the first compare stage about 730 ps of logic and wire, above
+       the budget. Routed timing is not yet measured.
+   * - DR-03
+     - A base closed only at 980 ps cannot reach 943 ps in an ECO of 3%,
+       because the 768 select trees finish together and gaining 37 ps
+       needs 2,300 to 5,400 changed instances against about 1,500 allowed.
+     - high
+     - Synthesis, placement, clock tree and repair aim at 943 ps from the
+       start. The base is signed off at 980 ps. At six cells there are 576
+       trees and about 1,650 instances allowed.
+     - Routed timing of the base at 943 ps in runs/, counting failing
+       endpoints and the instances on their paths against 3%. Not yet run.
+   * - DR-04
+     - A core reset that lands on beat 1 while the registered ``pix_ready``
+       still reads high makes the source count a beat that the loader
+       drops, and every later event is built from two events.
+     - high
+     - The loader frames on ``pix_last``. After a core reset, or a
+       misplaced or missing ``pix_last``, it discards up to the next
+       ``pix_last`` and drops that event, counting a framing error for the
+       misplaced or missing one. The reset forces ``pix_ready`` low at once.
+     - ``framing``: core resets between events and after each beat, and
+       ``pix_last`` misplaced, missing and alone, with the next whole event
+       exact. ``core_reset``: core resets in mid-traffic at each loader
+       position.
+   * - DR-05
+     - Gates that follow only the sweep never open for dictionary writes,
+       read-back or clear, leave gated registers unknown after a
+       synchronous reset, never close if their valid flops sit behind them,
+       and cannot open ahead of the first pixel beat.
+     - high
+     - An ungated chain of valid and tag flops drives the enables. Bank
+       gates also open for dictionary access and clear, the core's reset
+       register holds every gate open during a core reset, and the pixel
+       port register's write flag wakes the buffer gate.
+     - ``dictionary``: a clear and a load over the ring after 10,000 idle
+       cycles. The four-state reset simulation (``tests/reset_sim``). The
+       idle power script (``scripts/idle_power.tcl`` with
+       ``tests/idle_power``), one event and then 10,000 idle cycles. Idle
+       power is not yet measured.
+   * - DR-06
+     - Two slices started 100 cycles apart each queue events while stopped
+       and stay 100 cycles apart, so every halo strobe misses its window.
+     - high
+     - ``pix_ready`` is low while stopped and in reset, and the fixed sweep
+       start keeps slices that take an event in the same cycle in step,
+       also after a stop or a reset. The source offers each event to every
+       slice in the same cycle (Fornax-LNK integration notes, Event
+       source).
+     - ``restart``: ``run`` set while ``pix_valid`` is already high, and a
+       neighbour restarted 30 cycles apart under sustained traffic.
+   * - DR-07
+     - With a one-sided window, a west slice one cycle late sees us one
+       cycle early, so both sides miss and both keep a duplicate. A fixed
+       window of 2 cycles cannot cover a chip boundary.
+     - medium
+     - A strobe every event, taken over a window symmetric about the own
+       send cycle. ``HALO_WINDOW`` sets it from 0 to 3, which keeps the
+       latency at 274 cycles or less, and the integration notes give the
+       budget of a chip boundary.
+     - ``halo``: neighbours early and late by one cycle and by the whole
+       window, just outside it and absent, winning and losing, at windows
+       0 to 3 (latency 271 to 274), and a window written during a sweep.
+   * - DR-08
+     - Writing the two masks of a word one at a time puts a stale half over
+       the first, because the SRAM has no write mask. The platform model
+       ORs writes and would hide it.
+     - medium
+     - Dictionary writes are whole 64-bit words addressed by SRAM and
+       address. Our simulations use a corrected SRAM model.
+     - ``dictionary``: words overwritten with other data, both halves read
+       back and swept.
+   * - DR-09
+     - A clear takes 25 ring cycles and an access about 6, so a write just
+       after a clear meets it on the single SRAM port and is lost or zeroed.
+     - medium
+     - A clear-busy status bit. Dictionary accesses and ``run`` are
+       refused and counted while it is set.
+     - ``dictionary``: a clear, then writes at once to addresses 0, 128 and
+       255 of all twelve SRAMs, read back and swept. ``registers``:
+       accesses and ``run`` during a clear refused and counted.
+   * - DR-10
+     - A write raised just after a 15 ns core reset begins is performed
+       after release and still reported as an error, so a retry performs it
+       twice. The ring side never sees an 8 ns pulse.
+     - medium
+     - The core decides. A request up at release is acknowledged with an
+       error and not performed, only a request that rises after release is
+       performed, and the ring node keeps no copy of the core reset.
+     - ``core_reset``: pulses of 3, 8, 15, 25 and 100 ns with a write
+       raised around the assertion and around the release. Each write is
+       done and reported done, or not done and reported refused, never
+       done twice and never hung.
+   * - DR-11
+     - Back-to-back write packets overrun a request still held in the
+       four-phase handshake, and six identical slices cannot be told apart.
+     - medium
+     - One access at a time per node, with a busy node returning the error
+       bit. Hop-count addressing with a broadcast flag for dictionary
+       loads, and responses travel on round the ring.
+     - ``ring``: back-to-back writes at the full ring rate to a busy node,
+       cut packets, broadcast, and a two-node ring with a broadcast
+       dictionary load.
+   * - DR-12
+     - With equal bins, a west-half best at address 10 and an east-half
+       best at address 3, a combine in which the west half wins ties picks
+       mask 240 over mask 84. A running best that starts at bin 0 and is
+       replaced only by a higher bin loses a real bin-0 match.
+     - medium
+     - Strict replacement, the lower lane on ties, a combine by stored
+       address, and a found bit with every candidate. The combine has its
+       own row in the latency table.
+     - ``tracks`` (tie case): equal bins in both halves at different
+       addresses, and a dictionary with a single bin-0 mask.
+   * - DR-13
+     - An SL3 pixel inside three cells' windows, with bins 12, 11 and 12,
+       drops the middle track and keeps both outer duplicates. A
+       three-of-four match without SL3 still reports an SL3 position.
+     - low to medium
+     - SL3 offsets outside 4 to 19 never hit, so a pixel lies in at most
+       two windows. The track carries an SL3-hit bit, and a track without
+       it is never a duplicate.
+     - ``tracks`` (clone case): three windows on one SL3 pixel inside the
+       slice and across each edge, and tolerant neighbours with SL3
+       missing.
+   * - DR-14
+     - The mask fields that travel with the hits (about 528 flops per
+       matcher) and the AO22 selects (4,720 um2) make the core at 47%
+       about 12% larger than first planned.
+     - low
+     - The first synthesis set the size. The block is built with
+       ``PHI_CELLS = 6`` (55,136 cells, 8,015 um2 of standard cells and
+       8,427 um2 of SRAM), and the core at 47% and 3:2 is
+       229.07 x 152.82 um.
+     - ``runs/first_synthesis.rst``: 70,755 cells at eight cells and
+       55,136 at six, against about 50,000 planned.
+   * - DR-15
+     - A workload dictionary of a few hundred words gives far less mask
+       activity than a full one, so full-load power, the idle ratio and the
+       IR drop come out low.
+     - low
+     - The workload case fills all 3,072 words of the dictionary (5,964
+       valid masks), and the idle power check takes its full-load activity
+       from that case.
+     - ``workload``, and the full-load window of the idle power script.
+       Power is not yet measured.
+   * - DR-16
+     - Read data and status crossing from the core to the ring were missing
+       from the crossing list, and a 32-bit counter read in two halves
+       while running can tear.
+     - low
+     - The core holds the response until the request falls, and the ring
+       side samples it after the synchronized acknowledge. Reading the low
+       half captures the high half.
+     - Crossings check of the sign-off. Counter reads during ``workload``.

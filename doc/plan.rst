@@ -1,0 +1,806 @@
+Fornax-LNK plan
+===============
+
+Fornax-LNK is one slice of the Level-1 track linker of the drift-chamber
+trigger. For each event it takes the segment pixels of its six phi cells
+and of one halo cell on each side, compares them with a dictionary of 6,144
+road masks, keeps the highest-momentum road of every cell, removes the
+duplicates between neighbouring cells and sends six 24-bit tracks south.
+The road scheme follows the description of the Linker in *Fast Track
+Triggering for the CDF II Detector*, except that our masks are held in SRAM
+and loaded over a configuration ring instead of being built into logic.
+
+The block is flat, with one level named ``fornax_lnk``, in ASAP7. The base
+revision runs at 1.02 GHz (980 ps) and stepping B at 1.06 GHz (943 ps). What
+is seen at the ports and registers is specified in the Fornax-LNK interface
+specification. The design accepts ``PHI_CELLS`` from 6 to 10 at the same
+event rate. It was planned at 8 and is built with ``PHI_CELLS = 6``, the
+size that came nearest the planned instance count at the first synthesis
+(see the die outline). Every size below is for six cells. A chip's 48 phi
+cells of 1.25 degrees then take eight slices.
+
+Design
+------
+
+An event arrives as three beats of ``pix_data``. The pixel port register
+writes each beat into the free pixel buffer one cycle after it is taken,
+and three cycles after the last beat a sweep starts. The sweep reads one
+address from all twelve SRAMs every cycle, from 0 to 255. Each address
+gives 24 masks (two per 64-bit word), 12 from the west bank (SRAMs 0 to 5)
+and 12 from the east bank (SRAMs 6 to 11), so the whole dictionary passes
+in 256 cycles, which is also the event interval. The west bank's masks
+travel east and the east bank's masks travel west through three mask stages
+each way, one stage per pair of matcher columns, so every wire stays local
+and every matcher sees all 24 masks of an address.
+
+Each matcher holds the three-cell window of its cell (the cell and both
+neighbours) from both pixel buffers. For every mask it picks the four pixels
+that the mask's offsets and slopes point at and registers the hits. Two
+compare stages then find the best match of the twelve masks of each bank,
+and a running best per bank half keeps the best of the sweep. Once both
+halves have seen address 255 the matcher combines them into the cell's
+unresolved track. The resolver sends the edge tracks to the neighbour
+slices, takes theirs, drops duplicates and drives ``trk_data`` with a
+one-cycle ``trk_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Job
+   * - Loader
+     - ``loader``
+     - ``clk_core``
+     - pixel port register, framing on ``pix_last``, admission and
+       ``pix_ready``, pixel buffers A and B of (``PHI_CELLS`` + 2) x 64
+       flops
+   * - Sweep controller
+     - ``sweep_controller``
+     - ``clk_core``
+     - sweep address and event tag, dictionary write, read-back and clear
+   * - Dictionary banks (west, east)
+     - ``dictionary_bank``
+     - ``clk_core``
+     - six SRAMs each, read register, access path
+   * - Mask stages (3 each way)
+     - ``mask_stage``
+     - ``clk_core``
+     - 384-bit register stage per pair of matcher columns, with a copy of
+       the event tag for each matcher that it feeds
+   * - Matchers (one per cell)
+     - ``matcher``, ``lane_group``, ``mask_select``, ``lane_compare``
+     - ``clk_core``
+     - window select, 96 select points, match, lane compare, running best
+       per bank half, combine
+   * - Resolver
+     - ``resolver``
+     - ``clk_core``
+     - halo exchange, clone rule, output register, latency counts
+   * - Register block
+     - ``register_block``, ``wide_counter``, ``core_handshake``
+     - ``clk_core``
+     - registers and counters, core side of the ring handshake
+   * - Ring node
+     - ``ring_node``
+     - ``clk_ring``
+     - packet parse and forward, hop count, broadcast, one access at a time
+   * - Wrappers
+     - ``dictionary_sram``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - both
+     - SRAM, clock gate, two-flop synchronizer, reset synchronizer
+
+As an example, take mask 1000. Since 1000 = 24 x 41 + 16, it sits at
+address 41 in SRAM 8 (east bank), bits 31:0. It leaves the east read
+register in lane 4 of the east group, reaches cells 5 and 6 after one mask
+stage, cells 3 and 4 after two, and cells 1 and 2 after three.
+
+The two halves of a matcher see an address at different cycles. Cell 1
+gets the west masks after one stage and the east masks after three, so near
+an event boundary it can hold the last east masks of event n while the
+first west masks of event n + 1 arrive 2 cycles later. Every lane group
+therefore carries an event tag that selects buffer A or B, and each bank
+half keeps its own running best, which it hands on and empties at its
+event's last address. The tag picks A or B for 192
+window bits in every lane select of a matcher, so each mask stage keeps one
+copy of its tag register for each of the two matchers that it feeds. A
+buffer is released only when its last masks have left every select stage.
+
+The best match is the highest momentum bin and, on equal bins, the lowest
+mask index, whatever the order of arrival. Within one address the lower
+lane wins a tie, the running best is replaced only by a strictly higher
+bin, and the combine compares the stored addresses. A found bit travels with
+every candidate, so a match in bin 0 is kept.
+
+Pipeline and latency
+--------------------
+
+Latency counts from the cycle that takes an event's last beat to the cycle
+in which ``trk_valid`` is high, and must not exceed 280 cycles. A sweep
+always presents address 0 in the third cycle after its last beat, whatever
+the pipeline holds, so the latency is the same for every arrival pattern.
+With ``w`` for ``HALO_WINDOW`` it is ``268 + ceil(PHI_CELLS / 2) + w``, and
+the steps are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - pixel port register to the buffer
+     - 1
+   * - sweep start and first address
+     - 2
+   * - sweep, address 0 to address 255
+     - 255
+   * - SRAM read and read register
+     - 2
+   * - mask stages to cells 1 and 6 (``ceil(PHI_CELLS / 2)``)
+     - 3
+   * - select and hit register
+     - 1
+   * - lane compare
+     - 2
+   * - running best into the done register
+     - 1
+   * - combine of the bank halves
+     - 1
+   * - halo output register (send cycle ``S``)
+     - 1
+   * - neighbour's halo input register
+     - 1
+   * - halo window
+     - ``w`` (0 to 3)
+   * - clone rule and output register
+     - 1
+   * - total
+     - 271 + ``w``
+
+The send cycle ``S`` thus comes 11 cycles after the cycle that presents
+address 255, and ``trk_valid`` follows ``2 + w`` cycles after ``S``.
+
+The start time follows from admission. ``pix_ready`` admits a new event only
+once the running sweep has reached address 251 (Fornax-LNK interface
+specification, Admission), so the first beat is taken at the end of address
+251 at the earliest and the last beat at the end of address 253. Three
+cycles later is the cycle after address 255, so back-to-back sweeps follow
+each other without a gap, and an early source waits at the port. An event
+that finds the pipeline idle waits the same three cycles. Slices that take
+an event in the same cycle therefore sweep it in the same cycles, also
+after one of them was stopped or reset.
+
+The resolver can decide an edge pair only when the neighbour's window has
+closed, ``w`` cycles after its own send cycle, so every step of the window
+costs one cycle. The largest window is 3, the most that the 2-bit register
+holds.
+
+.. list-table:: Latency by window setting
+   :header-rows: 1
+
+   * - ``HALO_WINDOW``
+     - Specified (cycles)
+     - Measured on the RTL (cycles)
+   * - 0
+     - 271
+     - 271 (halo run)
+   * - 1 (reset value)
+     - 272
+     - 272 (workload run, back to back, and halo run)
+   * - 2
+     - 273
+     - 273 (halo run)
+   * - 3
+     - 274
+     - 274 (halo run)
+
+The workload run prints the worst latency of its back-to-back events, and
+the halo run prints the worst latency of each window setting.
+
+The worst case, 274 cycles, is 6 under the limit. Two changes would add to
+it. A split select stage (see the stage budget) adds one cycle, and
+``PHI_CELLS`` of 9 or 10 adds two, since it needs five mask stages each way.
+Both together give 277.
+
+Timing budgets
+--------------
+
+Stage budget
+~~~~~~~~~~~~
+
+Every register-to-register stage must fit 943 ps at the slow corner
+(SS, 0.63 V, 100 C), because the flow closes the base revision at the
+stepping B clock. The fixed overhead of a stage is the launching scan flop's
+clock-to-output (about 123 ps at real clock slew and load), setup 35 ps,
+setup uncertainty 30 ps, clock derate 25 ps and a skew reserve of 40 ps. The
+5% data derate applies to the clock-to-output and the logic together. For
+L ps of logic the stage fits when
+
+.. code-block:: text
+
+   1.05 x (123 + L) + 35 + 30 + 25 + 40 <= 943
+
+which gives L <= 651 ps. We set the budget at 650 ps of logic per stage at
+SS, before its own derate. Such a stage has about 1 ps of slack at 943 ps
+and about 38 ps at 980 ps. For comparison, a stage with 715 ps of logic
+needs 1.05 x 838 + 130 = 1,010 ps and fails 943 ps by 67 ps.
+
+The tightest logic stages are the select and the first lane compare. The
+select chooses buffer A or B by the lane group's tag, decodes each offset
+and slope to one-hot, and reduces the window through an AND-OR tree (72:1
+for SL2, 48:1 for SL3 and 24:1 for SL0 and SL1). The first compare stage
+narrows twelve candidates to three in a pairwise tree.
+
+At placement (runs, trial placement) the worst path had +65.4 ps of slack
+at 943 ps with ideal clocks. The select stage carried about 740 ps and the
+first compare stage about 730 ps of logic and wire, both above the budget.
+Ideal clocks leave out the 65 ps that the budget keeps for clock derate and
+skew, so these two stages are the ones to watch once the tree is in. Most of
+the select stage's delay was the fan-out of one tag register into the
+window selects of two matchers, which the per-matcher copy of the tag now
+removes. The compare stage stays as it is until routed timing shows whether
+it binds. If the select still misses after routing, the A/B select gets its
+own register stage and the latency grows by one cycle. Routed timing is not
+yet measured.
+
+The SRAM has only a typical timing view, so its arcs take a 10% derate and
+its 218 ps clock-to-output counts as 240 ps. A read register next to the
+SRAM pins leaves 943 - 130 - 240 = 573 ps for the wire. Hold is the harder
+side there. At the fast corner the SRAM inputs need 50 ps of hold against
+about 51 ps of clock-to-output from the driving flops, which leaves -7 ps
+after the 8 ps hold uncertainty, so these inputs need hold buffers. The same
+holds for the short hops between mask stages, and the repair after the
+clock tree works to a hold margin of 15 ps at the fast corner for them.
+
+Port budgets
+~~~~~~~~~~~~
+
+Input and output delays are given as a share of the period of the port's
+clock. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output is
+loaded with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input and output delay
+   * - ``pix_*``
+     - north
+     - ``clk_core``
+     - 50%
+   * - ``trk_*``
+     - south
+     - ``clk_core``
+     - 45% (outputs only)
+   * - ``halo_w_*``, ``halo_e_*``
+     - west, east
+     - ``clk_core``
+     - 40%
+   * - ``ring_*``
+     - south, west end
+     - ``clk_ring``
+     - 40%
+   * - ``scan_*``
+     - south, east end
+     - ``clk_core`` (10 ns in shift)
+     - 40%
+
+Because the block is flat, it is timed in one piece. There is no timing
+across a hierarchy and no budget between levels.
+
+Floorplan
+---------
+
+Die outline
+~~~~~~~~~~~
+
+We first estimated about 12,000 um2 of standard cells and 50,000 to 60,000
+instances for eight cells. The first synthesis (runs, first synthesis)
+gave 70,755 cells at eight cells and 55,136 at six, the twelve SRAMs
+included, so six came nearest the planned size. At six cells the netlist
+has 11,476 registers and 8,015 um2 of standard cells. Synthesis reports
+16,271 um2 in all because it counts each SRAM at its Liberty area of
+688 um2. On the floor an SRAM takes its footprint of 16.72 x 42.0 = 702 um2,
+or 8,427 um2 for the twelve.
+
+At 47% utilization the core needs (8,015 + 8,427) / 0.47 = 34,983 um2. At
+3:2, with the long edges north and south, that is 229.07 x 152.71 um.
+Rounded to whole sites (0.054 um) and rows (0.27 um) the core is
+229.068 x 152.820 um, 4,242 sites by 566 rows, at 47.0%. A margin of
+1.08 um on every side makes the die 231.228 x 154.980 um. The flow freezes
+this outline, so a later netlist does not move it. After scan insertion and
+timing repair the trial placement held 9,321 um2 of cells, 51% of the core
+with the SRAMs.
+
+SRAMs and channels
+~~~~~~~~~~~~~~~~~~
+
+The SRAMs stand in the north-west and north-east corners, six a side, in
+two columns of three. The SRAM's pins lie on one long edge on M4. The outer
+column of each bank is mirrored, so both columns of a bank face the channel
+between them. The outer columns stand at the core edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - West edge (um)
+     - Orientation
+     - SRAMs, north to south
+   * - west outer
+     - 1.080
+     - ``MY``
+     - 0, 1, 2
+   * - west inner
+     - 28.566
+     - ``R0``
+     - 3, 4, 5
+   * - east inner
+     - 185.922
+     - ``MY``
+     - 9, 10, 11
+   * - east outer
+     - 213.428
+     - ``R0``
+     - 6, 7, 8
+
+Coordinates count from the die's south-west corner. The rows of SRAMs have
+their south edges at 111.888, 68.928 and 25.968 um, all multiples of
+0.048 um, so the SRAM's pins fall on the horizontal M4 track grid. The SRAMs of a column are stacked from the north
+edge with 0.96 um (20 M4 tracks) between them. Abutted, the router reaches
+the clock, enable and write-enable pins at the top of the lower SRAM only
+across the spacing rule to the upper one's M4 blockage.
+
+Every SRAM has a keep-out of 2 um for placement and rows. The channel
+between the two columns of a bank is 10.8 um wide, keep-outs included
+(10.77 um in the west and 10.79 um in the east after snapping to the site
+grid), which leaves about 6.8 um of rows. It was sized for the bank's read
+register, 384 flops of about 140 um2, with room for the buffers that drive
+away from the pins.
+
+Across the width, each side takes 2 x 16.72 + 10.77 + 2 = 46.2 um from the
+core edge to the inner column's keep-out. That leaves 136.6 um between the
+banks (47.29 to 183.92 um from the die's west edge), which the pins divide
+into eight columns of 17.08 um: the six cells from west to east and a halo
+cell at each end. We first estimated 18 um for a matcher's column.
+
+Three SRAMs with their two gaps take 3 x 42.0 + 2 x 0.96 = 127.92 um of the
+152.82 um height. The 24.9 um below each bank (22.9 um below its keep-out)
+holds the halo pins on the side edge and the ring or scan pins on the south
+edge.
+
+The wires between the outer column's pins and the logic cross the inner
+column on M6, the only horizontal signal layer above the SRAM's blockage of
+M1 to M4. M6 has a 64 nm pitch, about 2,000 tracks over the 128 um of a
+column, and the three SRAMs of an outer column have 3 x 139 = 417 signal
+pins, which take about a fifth of those tracks before the straps.
+
+Placement
+~~~~~~~~~
+
+The flow fixes the SRAMs, the pins and the clock gates, and leaves the
+standard cells to the placer at a target density of 0.58, with no regions.
+The pins are placed by data flow, so that the placer is drawn towards this
+arrangement:
+
+* The matcher columns run west to east in cell order between the two banks,
+  and each mask stage lies at the boundary between the two columns that it
+  feeds. The west and east stages share the three boundaries between cells
+  1 and 2, 3 and 4, and 5 and 6.
+* The pixel port register and the pixel buffers form a band along the north
+  edge above the matchers, each cell's part of A and B above its own column
+  and the halo cells at the ends. The band holds 171 + 2 x 512 = 1,195 flops
+  (about 440 um2), so at 50% it is about 6 um high over the 137 um between
+  the banks.
+* The read registers lie at the SRAM pins.
+* The resolver and the output registers form a strip along the south edge,
+  each track above its own pins.
+* The ring node and the register block sit near the ring pins at the west
+  end of the south edge, below the west bank.
+
+In the trial placement the logic gathers in the middle of the core between
+the banks, and most of each read register stands beside the inner SRAM
+column rather than in its channel (runs, trial placement picture).
+
+Pins
+~~~~
+
+Pins on the north and south edges are on M5, and pins on the side edges on
+M4. Every group keeps 2 um from the corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Placement
+   * - north
+     - ``pix_data``, ``pix_valid``, ``pix_last``, ``pix_ready``
+     - 259
+     - ``pix_data`` pins 0 to 170 spread evenly over the eight columns,
+       about 0.80 um apart, so pin ``j`` (event bits ``3j`` to ``3j + 2``)
+       stands over its cell. Pins 171 to 255, unused at six cells, go over
+       the east bank. The three handshake pins sit in the gap between pins
+       84 and 85.
+   * - south
+     - ``trk_data``
+     - 144
+     - each track's 24 pins under its own cell's column, about 0.71 um
+       apart
+   * - south, middle
+     - ``rst_core_n``, ``clk_core``, ``trk_valid``
+     - 3
+     - in the gap between the tracks of cells 3 and 4
+   * - south, west end
+     - ``clk_ring``, ``rst_ring_n``, ``ring_in_*``, ``ring_out_*``
+     - 36
+     - below the west bank, about 1.17 um apart
+   * - south, east end
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 33
+     - below the east bank
+   * - west, south end
+     - ``halo_w_*``
+     - 50
+     - below the west bank, about 0.42 um apart, order in the integration
+       notes
+   * - east, south end
+     - ``halo_e_*``
+     - 50
+     - below the east bank, at the same heights as the west edge
+
+Power grid
+----------
+
+The grid has rails on M1 and M2, straps on M5 and M6 over the whole core,
+SRAMs included, and a mesh on M7 to M9. Every layer carries VDD and VSS in
+pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch of a pair (um)
+   * - M1, M2
+     - rails on the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - straps, crossing the SRAMs
+     - 0.12
+     - 5.4
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+   * - M7
+     - mesh
+     - 0.544
+     - 10.8
+   * - M8, M9
+     - mesh
+     - 1.6
+     - 10.8
+
+The SRAM supply pins are M4 stripes, which the M5 straps reach through
+vias. The vias from M6 to M7 and from M8 to M9 use a cut pitch of 0.078 and
+0.114 um, because the default via arrays break the kit's cut spacing rules
+there. Signals use M2 to M7 (M1 stays inside the cells), so M7 is shared
+with the mesh and M8 and M9 belong to the mesh alone.
+
+The mesh is fed only where the chip's bumps land, never along every strap,
+so the drop that we measure includes the spread from those points. Each
+rail's pads lie on a 50 um grid of 16 um pads, and the VSS grid is offset
+from the VDD grid by 25 um in both directions. On our core that gives 15
+VDD pads and 12 VSS pads, and the supply pins are the pieces of the M9
+straps under them (27 for VDD and 21 for VSS).
+
+The limit is 3% of the supply on each rail, 21 mV at 0.7 V. Because the
+block is flat, the whole 3% belongs to this level. For the static drop each
+SRAM draws 1.6 mW, so the twelve draw 19.2 mW, about 27 mA, in the two
+northern corners. For sizing the grid we take a conservative density of
+1.5 W/mm2, at which the 0.0350 mm2 core draws about 52 mW, or 75 mA. A grid
+that passes 75 mA within 21 mV has an effective resistance of 0.28 ohm or
+less from the bumps, and the SRAM corners are where it is tested hardest.
+These are sizing figures that rest on the typical-only SRAM model. The
+static drop is not yet measured.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Period
+     - Use
+   * - ``clk_core``
+     - ``func``
+     - 980 ps (base sign-off), 943 ps (flow target, stepping B)
+     - all datapath logic and the SRAMs
+   * - ``clk_core``
+     - ``shift``
+     - 10 ns
+     - scan shift
+   * - ``clk_ring``
+     - ``func``, ``shift``
+     - 10 ns
+     - ring node only, asynchronous to ``clk_core``
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks, with
+5% on-chip variation on cells and nets and 10% on the SRAM. Core skew must
+stay at or under 80 ps.
+
+The two clocks meet only at the ring handshake and at the resets. The ring
+node raises a request through a two-flop synchronizer, the core answers
+with an acknowledge through another, and the address, data and response are
+held stable while the synchronized request or acknowledge qualifies them.
+Each crossing path, and each path from a reset pin, has a maximum delay of
+one core period with a written reason, and no hold check.
+
+The constraints come in one set per mode. In ``func``, ``scan_en`` is held
+at 0 by case analysis, so the scan paths are not timed. In ``shift`` both
+clocks run at 10 ns and ``scan_en`` is a timed input, so the scan enable
+tree and the shift paths, hold included, are timed.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk_core`` pin is at the middle of the south edge. The 16 clock gates
+are fixed at the free sites nearest the centre of the core before global
+placement, so that one gate stops a whole branch and its registers gather
+round it. The tree is built with a skew bound of 50 ps, which leaves room
+under the 80 ps target for routing and the other corners. Each SRAM's clock
+pin is taken off its net while the tree is built, and then hung on a buffer
+of its own beside the pin, a copy of the leaf buffer of the nearest
+register on the same gated clock, so that the SRAM is clocked with its read
+register. The ring clock has a small tree of its own for the ring node.
+Core skew is not yet measured.
+
+Note that the gate's clock arrives early, so the path from an enable flop to
+its gate has the tree's insertion delay less time than a leaf-to-leaf path.
+The gates also cost insertion delay and skew against the ungated control
+registers, which share ports with the gated datapath.
+
+Scan
+~~~~
+
+Every flop is a scan flop except the stages of the synchronizers and reset
+synchronizers. ASAP7 scan flops have no asynchronous reset, so the design
+uses synchronous reset everywhere else. In the trial placement 11,468 scan
+flops form sixteen chains of 716 or 717 flops, so a full load at 100 MHz
+takes about 7.2 us. The chains are stitched by location after global
+placement, each in a vertical strip, up the west half and back down the
+east half so that both ends lie at the south edge. The ring flops form a
+segment of the westmost chain, with a lockup latch at each change of clock,
+because the two clock trees are not balanced against each other. In the
+RTL ``scan_out`` is 0. Note that the ASAP7 scan flop has only an inverting
+output, so a chain inverts its data at every flop.
+
+Clock gating
+~~~~~~~~~~~~
+
+The idle power target needs clock gates. There are 16 at six cells, each a
+``clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R`` whose test enable is
+``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Count
+     - Clocks
+     - Open when
+   * - pixel buffer
+     - 2
+     - buffer A or buffer B
+     - the pixel port register holds a beat for that buffer
+   * - bank
+     - 2
+     - six SRAMs and the read register of a bank
+     - the sweep or a dictionary access presents an address, or the read
+       register path holds a group or a read-back word
+   * - mask stage
+     - 6 (``ceil(PHI_CELLS / 2)`` each way)
+     - the 384 mask bits and the address of one stage
+     - the stage before it or the stage itself holds a valid group
+   * - matcher
+     - 6 (``PHI_CELLS``)
+     - the hit, compare, best, done and result registers of one matcher
+     - a stage that feeds it holds a valid group, or its own pipeline is
+       busy
+
+The enables come from a small ungated chain of valid and tag flops that runs
+beside the pipeline. A stage's gate opens one cycle ahead of its first data
+and closes after its last. The pixel buffer gate is woken by the port
+register's write flag, so it is open in the cycle before the beat is
+written. The loader control, the sweep controller, the register block, the
+resolver, the pixel port register and the valid and tag chain stay ungated.
+Every enable is ORed with the core's reset register, which holds every gate
+open while the reset is asserted so that the synchronous reset reaches every
+gated register. The SRAM ``ce_in`` is low whenever its bank is idle.
+
+Idle power
+~~~~~~~~~~
+
+Idle means a loaded dictionary and no events for 10,000 cycles. The idle
+power must be at most 15% of the standard-cell power at full load, and we
+count the SRAMs in the idle figure. Their leakage is 129 uW each in the
+typical-only Liberty, 1.55 mW for the twelve, so the full-load standard-cell
+power must be at least 10.3 mW for the SRAMs alone to fit. The rest of the
+idle figure is the leakage of every standard cell, the clock root and trunk
+up to the 16 gates, everything that stays clocked (the ungated control, the
+pixel port register with its 171 flops and the valid and tag chain) and the
+ring node at 100 MHz.
+
+The idle power script measures both figures at the typical corner on the
+netlist with its parasitics. Its full-load activity is the workload case
+with back-to-back events, and its idle activity is one event followed by
+10,000 idle cycles. The workload case fills all 3,072 words of the
+dictionary (5,964 valid masks), so its activity stands for full load. The
+figures rest on the typical-only SRAM model and are estimates in any case.
+Idle power is not yet measured.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_ring_n`` are asserted asynchronously and released
+through a reset synchronizer in their own domain. A pulse of any length is
+taken, and both clocks run during reset. The pin clears the reset
+synchronizer's two stages asynchronously, and the two-flop synchronizers of
+the ring handshake have no reset, because both clocks run through either
+reset.
+
+In the core, the synchronizer's output drives only two loads: the gate that
+forces ``pix_ready`` low at once, and one register that fans the reset out
+to every other core flop and to every clock gate enable. The core registers
+are therefore reset from the second rising edge of ``clk_core`` after the
+pin falls to the third after it rises. The ring node takes its
+synchronizer's output directly and is reset from the first rising edge of
+``clk_ring`` after the pin falls to the second after it rises.
+
+What a reset of each domain alone does at the ports, including a ring
+access that meets a core reset, is stated in the Fornax-LNK interface
+specification, Resets. The SRAM contents survive a core reset, and the ring
+node keeps no copy of the core reset, so the core alone decides the outcome
+of a request that meets it.
+
+Stepping B
+----------
+
+Stepping B runs at 943 ps and is a timing ECO on the routed base database.
+Netlist function, macro placement, pins, power grid, clock gates and clock
+tree topology stay frozen. Each round is a script that may resize, swap Vt,
+buffer or move at most 3% of the instances, about 1,650 of the 55,136 cells
+of the synthesized netlist (the routed count sets the exact figure), and
+logs WNS, TNS and the instances that it touched. The result must be
+equivalent to the frozen netlist and signed off at 943 ps under the same
+limits, in its own configuration ``fornax_lnk_b``, which adds a table of the
+frozen items against the base database.
+
+The select trees are copied 576 times (96 select points in each of six
+matchers) and finish together. The design review (DR-03) found that with
+768 trees a base closed only at 980 ps needs 2,300 to 5,400 changed
+instances to gain 37 ps. Scaled to 576 trees that is still 1,700 to 4,000,
+above the 3%. The flow
+therefore aims at 943 ps from the start, in synthesis, placement, clock
+tree and repair, while the base is signed off at 980 ps. Stepping B then
+handles only the stragglers.
+
+Verification and sign-off
+-------------------------
+
+The specification and a bit-exact reference model come first. The
+testbench is self-checking and is written from the specification alone.
+It checks every track and halo output against the model, and the latency
+of every event against the specification's formula. Its runs are selected
+by ``+test``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it drives
+   * - ``workload``
+     - a full dictionary loaded by broadcast, back-to-back events with
+       ``pix_valid`` held high, counter reads while running, dictionary
+       writes refused while running. It prints the cycles per event and the
+       worst latency, and gives the activity for power.
+   * - ``paced``
+     - events offset by -20 to +20 cycles from the 256-cycle grid, idle
+       cycles inside events, halo tracks present and absent, a dictionary
+       read while running
+   * - ``framing``
+     - core resets between events, after each beat, in the sweep and at the
+       output, ``pix_last`` misplaced, missing and alone
+   * - ``halo``
+     - neighbours early, late and absent at every window setting, and a
+       window written during a sweep
+   * - ``restart``
+     - ``run`` set while ``pix_valid`` is high, and a neighbour restarted 30
+       cycles apart under sustained traffic
+   * - ``dictionary``
+     - 10,000 idle cycles, a clear, writes straight after it at addresses 0,
+       128 and 255 of all twelve SRAMs, overwritten words, read-back and a
+       sweep
+   * - ``tracks``
+     - the tie case and the clone case, each back to back and then paced
+   * - ``selects``
+     - every lane of every cell deciding a track
+   * - ``ring``
+     - hop counts, responses, broadcast, cut packets, full-rate bursts at a
+       busy node, and a two-node ring with a broadcast dictionary load
+   * - ``registers``
+     - every register, accesses during a clear and with an event inside,
+       counters, a ring reset and a core reset
+   * - ``core_reset``
+     - reset pulses of 3 to 100 ns around a ring write, and core resets in
+       mid-traffic at each loader position with a packet passing the node
+   * - ``ring_reset``
+     - ring resets at 16 points of a write in mid-traffic, and an access in
+       the first cycle after release
+
+The Fornax-LNK design review lists every review finding with the run or
+check that covers it.
+
+Sign-off is the ``signoff`` command, configured in signoff/ as
+``fornax_lnk`` for the base and ``fornax_lnk_b`` for stepping B, with the
+specification's targets in its limits file. Our own scripts cover what the
+command does not measure:
+
+* A four-state reset simulation of the RTL and of a netlist
+  (``tests/reset_sim``), in which no control output is unknown after reset.
+* A scan shift simulation through every chain of the netlist
+  (``tests/scan_shift``).
+* Idle power against full-load standard-cell power
+  (``scripts/idle_power.tcl``, with the activity from ``tests/idle_power``).
+* Core skew (``scripts/clock_skew.tcl``) and SLVT share
+  (``scripts/slvt_share.tcl``), from the layout.
+* The floorplan and scan settings of the placed design
+  (``scripts/check_floorplan.tcl``), which CI runs.
+
+Flat timing across a hierarchy does not apply, because the block has one
+level. Each of these scripts must be seen to fail once on a bad input, and
+one that cannot run fails.
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Status
+   * - setup at SS with OCV, hold at SS and FF
+     - 980 ps base, 943 ps stepping B
+     - placed WNS +65.4 ps at 943 ps with ideal clocks. Routed timing not
+       yet measured.
+   * - event interval
+     - 256 cycles or less
+     - 256 cycles (workload run)
+   * - latency
+     - 280 cycles or less
+     - 272 cycles at ``HALO_WINDOW`` 1 (workload run), 274 at 3 (halo run)
+   * - core skew
+     - 80 ps or less
+     - not yet measured
+   * - SLVT share
+     - 25% of cells or less
+     - 2.0% at placement. Routed share not yet measured.
+   * - idle power
+     - 15% of standard-cell power at full load or less
+     - not yet measured
+   * - static IR drop
+     - 3% per rail (21 mV at 0.7 V)
+     - not yet measured
+
+CI runs the command on the lock, the design and the bench, the flow through
+global placement with an equivalence check of its last netlist against the
+RTL, the command's early check on the placed design, and the floorplan
+check. The full build from a clean checkout to GDS, with the command and our
+scripts, runs outside CI. Until sign-off passes, each miss stands in
+signoff/pending with its figure.

@@ -1,0 +1,45 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner and
+943 ps unless a row says otherwise. Hold is at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `First synthesis <first_synthesis.rst>`_, 8 cells
+     - uncommitted RTL
+     - synthesis
+     - -67 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 10,342
+   * - `First synthesis <first_synthesis.rst>`_, 6 cells
+     - c9b2459
+     - synthesis
+     - -34 (estimate)
+     - -44 (estimate)
+     - 
+     - 
+     - 
+     - 8,015
+   * - `Trial placement <placement.rst>`_
+     - c9b2459, flow b3315b6
+     - detailed placement
+     - +65.4
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 9,321

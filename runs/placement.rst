@@ -1,0 +1,46 @@
+Trial netlist through placement
+===============================
+
+The netlist of commit c9b2459 (six cells) went through floorplan, global
+placement, scan stitching, repair and detailed placement with the flow of
+commit b3315b6 (``make place``), aiming at 943 ps. Timing is at the slow
+corner with the scan flops and clock gates in, 5% derates (10% on the SRAM),
+30 ps of setup uncertainty and ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - WNS at 943 ps
+     - +65.4 ps
+   * - TNS
+     - 0
+   * - Cell area after repair
+     - 17,748 um2 with the SRAMs (51% of the core), 9,321 um2 of cells
+   * - Scan chains
+     - 16 chains of 716 or 717 flops, 11,468 scan flops
+   * - SLVT share
+     - 2.0% of cells
+
+Worst paths, from ``flow/report_timing.tcl``:
+
+.. code-block:: text
+
+   timing: slack 65.4 ps, u_stage_east[3].u_stage.out_tag to u_matcher[1].u_cell.u_east.hit_hits[26], logic 799.6 ps
+   timing: slack 77.5 ps, u_matcher[2].u_cell.u_west.hit_hits[30] to u_matcher[2].u_cell.u_west.u_compare.stage_best[39], logic 787.2 ps
+   timing: slack 81.1 ps, u_reset_core.stage_2 to pix_ready, logic 360.4 ps
+
+The placed target of the trial netlist (WNS of -47 ps or better at 943 ps)
+is met at the first placement, so no RTL change was needed for it. The
+path figures include clock-to-output and wires, so the select stage carries
+about 740 ps and the first compare stage about 730 ps of logic and wire,
+above the 650 ps that the plan allows a stage (DR-02). Most of the select
+stage's delay was the fan-out of one tag register into about 340 window
+selects. Commit ce71432 gives each matcher its own copy of that register.
+The compare stage is left as it is until the routed timing shows whether
+it binds.
+
+Not checked at this stage: the clock tree, hold, routing and parasitics.
+The early sign-off run on this DEF passed lock, placement (taps), sdc,
+constrained and exceptions in both modes.
