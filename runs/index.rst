@@ -43,3 +43,12 @@ One row per run that decided something. Timing is at the slow corner and
      - not routed
      - not routed
      - 9,321
+   * - `Placement after the tag copy <placement.rst>`_
+     - 9213737 (CI run)
+     - detailed placement
+     - +79.6
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 

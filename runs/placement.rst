@@ -38,6 +38,31 @@ about 740 ps and the first compare stage about 730 ps of logic and wire,
 above the 650 ps that the plan allows a stage (DR-02). Most of the select
 stage's delay was the fan-out of one tag register into about 340 window
 selects. Commit ce71432 gives each matcher its own copy of that register.
+
+After the tag copy, the same flow from a clean checkout of commit 9213737
+(``.ci/run``, 9 min 52 s) placed the design with WNS +79.6 ps and TNS 0 at
+943 ps. The select paths left the top of the list, and the worst paths are
+now the carry of a 32-bit event counter and the pixel port's control:
+
+.. code-block:: text
+
+   timing: slack 79.6 ps, u_registers.g_counter[2].u_counter.count[1] to u_registers.g_counter[2].u_counter.count[30], logic 793.0 ps
+   timing: slack 80.2 ps, pix_valid to u_loader.position[0], logic 296.9 ps
+   timing: slack 85.9 ps, pix_valid to u_loader.buffer_held[0], logic 304.7 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst placed path
+     - Before (c9b2459)
+     - After (ce71432)
+   * - WNS at 943 ps
+     - +65.4 ps
+     - +79.6 ps
+   * - Tag to hit register
+     - +65.4 ps, 800 ps of data path
+     - not among the five worst
+
 The compare stage is left as it is until the routed timing shows whether
 it binds.
 
