@@ -36,8 +36,11 @@ define synthesize
 	@grep -h "FLOW-040\|PROOF-001" $(3)/synth.log || true
 endef
 
-# The layout flow runs the stock scripts on the router's executable
-PNR_MAKE_VARS := OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS)
+# The layout flow runs the stock scripts on the router's executable. Its tree builder spends
+# skew on setup unless -max_skew bounds it; 50 ps leaves room under the 80 ps target for
+# routing and for the other corners.
+PNR_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 50
+PNR_MAKE_VARS := OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) CTS_ARGS="$(PNR_CTS_ARGS)"
 
 # $(call pnr_script,SCRIPT,LOG): a script of OpenROAD commands on the router's executable
 define pnr_script
@@ -94,3 +97,16 @@ check-tools:
 	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE) poppy; do \
 		command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# Simulator of the project's own checks: four states, cell models without their specify blocks
+SIM_EXE ?= poppy
+
+# $(call simulate,FILE_LIST,TOP,LOG,THREADS,OPTIONS): compile and run at once, plusargs in OPTIONS
+define simulate
+	$(SIM_EXE) sim -f $(1) --top $(2) --seed 1 --threads $(4) --build-threads $(4) \
+		-nospecify --timescale 1ns/1ps $(5) > $(3) 2>&1 \
+		|| { tail -n 20 $(3); echo "simulation failed, log in $(3)"; exit 1; }
+endef
+
+# $(call sim_include,DIR): a folder that `include finds files in
+sim_include = +incdir+$(1)
