@@ -5,7 +5,7 @@ BUILD ?= build
 SIGNOFF_CONFIG := signoff/fornax_lnk.toml
 PYTHON ?= python3
 
-.PHONY: all ci model cases check-model bench mutants early check-floorplan equiv signoff clean
+.PHONY: all ci model cases check-model bench mutants signoff clean
 
 all: place
 
@@ -30,6 +30,10 @@ mutants:
 
 # Everything that runs on each landing
 ci: check-tools check-model bench place early equiv check-floorplan
+
+# Every result from a clean checkout to GDS, the sign-off run and the project's own checks
+signoff: final views check-skew check-slvt reset-sim scan-sim idle-power
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
 
 clean:
 	rm -rf $(BUILD)/*

@@ -54,6 +54,16 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/clock_gates.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 
+# Repairs of slew keep 10% of the limit in hand. Without it, 16 inputs on the scan enable tree
+# came out 2% over the 320 ps limit once the routed wires were extracted.
+export SLEW_MARGIN = 10
+
 # Synchronizer and reset-synchronizer stages stay plain flops. They are found by the instance
 # names of their wrappers, since the netlist is flat.
 export SCAN_SKIP_PATTERNS = *u_sync_* *u_reset_*
+
+# Clock tree, routing and the final stage have files of their own, so that make starts again
+# from the stage whose settings changed
+include $(FLOW_SCRIPTS)/cts.mk
+include $(FLOW_SCRIPTS)/route.mk
+include $(FLOW_SCRIPTS)/final.mk

@@ -1,8 +1,8 @@
-# Implementation flow: synthesis, floorplan and placement, and the checks on them. Tool commands
-# come from tools/tools.mk, and each stage leaves a DEF in build/flow.
+# Implementation flow from synthesis to GDS and the hand-off views, and the checks on them. Tool
+# commands come from tools/tools.mk, and each stage leaves a DEF in build/flow (or FLOW_DIR).
 
 DESIGN_NAME := fornax_lnk
-FLOW_DIR := $(BUILD)/flow
+FLOW_DIR ?= $(BUILD)/flow
 FLOW_RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN_NAME)/base
 FLOW_REPORTS := $(FLOW_DIR)/reports
 FLOW_CONFIG := $(CURDIR)/flow/config.mk
@@ -23,15 +23,37 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
 # Settings that the scripts outside the stock flow read
-FLOW_ENV = FLOW_HOME=$(FLOW_HOME) TIMING_LIBS="$(SYNTH_LIBS)" FLOW_RESULTS=$(abspath $(FLOW_RESULTS)) \
-	FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) SDC_FILE=$(CURDIR)/constraints/func.sdc \
-	CLK_CORE_PERIOD_PS=$(FLOW_PERIOD_PS)
+FAST_TIMING_LIBS := $(subst _SS_,_FF_,$(SYNTH_LIBS))
+FLOW_ENV = FLOW_HOME=$(FLOW_HOME) TIMING_LIBS="$(SYNTH_LIBS)" FAST_TIMING_LIBS="$(FAST_TIMING_LIBS)" \
+	FLOW_RESULTS=$(abspath $(FLOW_RESULTS)) FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) \
+	SDC_FILE=$(CURDIR)/constraints/func.sdc CLK_CORE_PERIOD_PS=$(FLOW_PERIOD_PS)
+
+# $(call stage_timing,STAGE,PARASITICS): setup and hold of a stage at the flow's period and at
+# sign-off's
+define stage_timing
+	$(FLOW_ENV) STAGE=$(1) PARASITICS=$(2) \
+		$(call pnr_script,flow/report_timing.tcl,$(FLOW_REPORTS)/$(1)_timing_flow.log)
+	$(FLOW_ENV) STAGE=$(1) PARASITICS=$(2) CLK_CORE_PERIOD_PS= \
+		$(call pnr_script,flow/report_timing.tcl,$(FLOW_REPORTS)/$(1)_timing_signoff.log)
+	grep -h "^timing:" $(FLOW_REPORTS)/$(1)_timing_flow.log $(FLOW_REPORTS)/$(1)_timing_signoff.log
+endef
+
+# $(call stage_def,STAGE,DEF): the stage's database as DEF
+define stage_def
+	$(FLOW_ENV) STAGE=$(1) DEF_OUT=$(abspath $(2)).tmp \
+		$(call pnr_script,flow/write_def.tcl,$(FLOW_REPORTS)/$(1)_def.log)
+	mv $(2).tmp $(2)
+endef
 
 FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
 	flow/pdn.tcl flow/bumps.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/config.mk flow/clock_gates.tcl flow/scan_stitch.tcl
+CTS_SCRIPTS := flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl tools/tools.mk
+ROUTE_SCRIPTS := flow/route.mk
+FINAL_SCRIPTS := flow/final.mk flow/final_layers.tcl
 
-.PHONY: synth floorplan place early equiv check-floorplan picture
+.PHONY: synth floorplan place cts grt route final gds views early equiv check-floorplan \
+	check-skew check-slvt picture
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -57,16 +79,76 @@ $(FLOW_DIR)/floorplan.def: $(SYNTH_NETLIST) constraints/func.sdc $(FLOORPLAN_SCR
 # Placement: global placement, scan stitching, repair and detailed placement
 place: $(FLOW_DIR)/place.def
 
-$(FLOW_DIR)/place.def: $(FLOW_DIR)/floorplan.def $(PLACE_SCRIPTS) flow/checks.tcl flow/report_timing.tcl
+$(FLOW_DIR)/place.def: $(FLOW_DIR)/floorplan.def $(PLACE_SCRIPTS) flow/checks.tcl
 	$(STOCK_FLOW) clean_place
 	$(STOCK_FLOW) place
 	$(FLOW_ENV) STAGE=3_place \
 		$(call pnr_script,flow/checks.tcl,$(FLOW_REPORTS)/place_checks.log)
-	$(FLOW_ENV) STAGE=3_place \
-		$(call pnr_script,flow/report_timing.tcl,$(FLOW_REPORTS)/place_timing.log)
-	grep -h "^timing:" $(FLOW_REPORTS)/place_timing.log
-	$(FLOW_ENV) STAGE=3_place DEF_OUT=$(abspath $@).tmp \
-		$(call pnr_script,flow/write_def.tcl,$(FLOW_REPORTS)/place_def.log)
+	$(call stage_timing,3_place,placement)
+	$(call stage_def,3_place,$@)
+
+# Clock tree: the core tree from the middle of the south edge with its gates at the centre, the
+# ring tree in the south-west corner, the SRAMs on the register tree, then timing repair
+cts: $(FLOW_DIR)/cts.def
+
+$(FLOW_DIR)/cts.def: $(FLOW_DIR)/place.def $(CTS_SCRIPTS) constraints/func.sdc
+	$(STOCK_FLOW) clean_cts
+	$(STOCK_FLOW) cts
+	$(call stage_timing,4_cts,placement)
+	$(call stage_def,4_cts,$@)
+
+# Global route with its repairs. Congestion and timing are judged here, before detailed routing.
+grt: $(FLOW_DIR)/grt.def
+
+$(FLOW_DIR)/grt.def: $(FLOW_DIR)/cts.def $(ROUTE_SCRIPTS)
+	$(STOCK_FLOW) clean_route
+	$(STOCK_FLOW) grt
+	grep -h "GRT-0096\|overflow" $(FLOW_DIR)/logs/asap7/$(DESIGN_NAME)/base/5_1_grt.log | tail -n 4
+	$(call stage_timing,5_1_grt,global_route)
+	$(call stage_def,5_1_grt,$@)
+
+# Detailed route, antenna repair and fill cells
+route: $(FLOW_DIR)/route.def
+
+$(FLOW_DIR)/route.def: $(FLOW_DIR)/grt.def $(ROUTE_SCRIPTS)
+	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.*
+	$(STOCK_FLOW) route
+	$(call stage_timing,5_route,extracted)
+	$(call stage_def,5_route,$@)
+
+# Final database, extraction, the flow's final report and the GDS
+final gds: $(FLOW_DIR)/final.def
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/route.def $(FINAL_SCRIPTS)
+	$(STOCK_FLOW) clean_finish
+	$(STOCK_FLOW) finish
+	$(call stage_timing,6_final,extracted)
+	$(call stage_def,6_final,$@)
+
+# Hand-off views of the final layout at sign-off's period: netlist, parasitics, GDS, constraints
+# of each mode, abstract LEF and a timing model of each corner
+VIEWS_DIR := $(FLOW_DIR)/views
+VIEW_ENV = $(FLOW_ENV) CLK_CORE_PERIOD_PS= VIEW_NAME=$(DESIGN_NAME)
+
+views: $(VIEWS_DIR)/$(DESIGN_NAME).lef
+
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(FLOW_DIR)/final.def flow/write_views.tcl constraints/func.sdc constraints/shift.sdc
+	mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN_NAME).v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN_NAME).spef
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
+	sed '/^set_driving_cell/d' constraints/func.sdc > $(VIEWS_DIR)/func_without_drivers.sdc
+	$(VIEW_ENV) VIEW=liberty VIEW_LIBS="$(SYNTH_LIBS)" VIEW_SDC=$(abspath $(VIEWS_DIR))/func_without_drivers.sdc \
+		VIEW_OUT=$(abspath $(VIEWS_DIR))/$(DESIGN_NAME)_slow.lib \
+		$(call pnr_script,flow/write_views.tcl,$(VIEWS_DIR)/liberty_slow.log)
+	$(VIEW_ENV) VIEW=liberty VIEW_LIBS="$(FAST_TIMING_LIBS)" VIEW_SDC=$(abspath $(VIEWS_DIR))/func_without_drivers.sdc \
+		VIEW_OUT=$(abspath $(VIEWS_DIR))/$(DESIGN_NAME)_fast.lib \
+		$(call pnr_script,flow/write_views.tcl,$(VIEWS_DIR)/liberty_fast.log)
+	$(foreach mode,func shift,$(VIEW_ENV) VIEW=sdc VIEW_LIBS="$(SYNTH_LIBS)" VIEW_SDC=$(CURDIR)/constraints/$(mode).sdc \
+		VIEW_OUT=$(abspath $(VIEWS_DIR))/$(DESIGN_NAME)_$(mode).sdc \
+		$(call pnr_script,flow/write_views.tcl,$(VIEWS_DIR)/sdc_$(mode).log) &&) true
+	$(VIEW_ENV) VIEW=lef VIEW_LIBS="$(SYNTH_LIBS)" VIEW_OUT=$(abspath $@).tmp \
+		$(call pnr_script,flow/write_views.tcl,$(VIEWS_DIR)/lef.log)
 	mv $@.tmp $@
 
 # Constraints and taps of the placed design, by sign-off's early run
@@ -87,10 +169,31 @@ check-floorplan: $(FLOW_DIR)/place.def
 	$(FLOW_ENV) DEF_IN=$(abspath $(FLOW_DIR)/place.def) \
 		openroad -no_splash -exit scripts/check_floorplan.tcl
 
-# Picture of the placed design for the documents
-picture: runs/placed.png
+# Core skew at every corner and SLVT share, on the routed layout. Each check must print its
+# PASS line; a crash or a missing report fails it.
+check-skew: $(FLOW_DIR)/route.def
+	for corner in SS TT FF; do \
+		DEF_IN=$(abspath $<) CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+			openroad -no_splash -exit scripts/clock_skew.tcl > $(FLOW_REPORTS)/clock_skew_$$corner.log 2>&1; \
+		grep -h "^clock_skew:" $(FLOW_REPORTS)/clock_skew_$$corner.log; \
+		grep -q "^clock_skew: PASS" $(FLOW_REPORTS)/clock_skew_$$corner.log || exit 1; \
+	done
+
+check-slvt: $(FLOW_DIR)/route.def
+	DEF_IN=$(abspath $<) FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_splash -exit scripts/slvt_share.tcl > $(FLOW_REPORTS)/slvt_share.log 2>&1; \
+	grep -h "^slvt_share:" $(FLOW_REPORTS)/slvt_share.log; \
+	grep -q "^slvt_share: PASS" $(FLOW_REPORTS)/slvt_share.log
+
+# Pictures of the placed and the routed design for the documents
+picture: runs/placed.png runs/routed.png
 
 runs/placed.png: $(FLOW_DIR)/place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF_IN=$(abspath $(FLOW_DIR)/place.def) \
 		PICTURE_RESOLUTION=0.24 PICTURE_OUT=$(abspath $@) \
 		openroad -no_splash -exit flow/picture.tcl > $(FLOW_REPORTS)/picture.log 2>&1
+
+runs/routed.png: $(FLOW_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF_IN=$(abspath $(FLOW_DIR)/final.def) \
+		PICTURE_RESOLUTION=0.24 PICTURE_OUT=$(abspath $@) \
+		openroad -no_splash -exit flow/picture.tcl > $(FLOW_REPORTS)/picture_routed.log 2>&1

@@ -10,6 +10,11 @@ set channel_width 10.8
 # The SRAM's M4 pins sit on the M4 track grid when its origin is a multiple of this
 set pin_grid 0.048
 
+# Gap between SRAMs stacked in a column, 20 M4 tracks. Abutted, the router reaches the pins at
+# the top of the lower SRAM (clk, ce_in, we_in) only across the spacing rule to the upper one's
+# M4 obstruction.
+set stack_gap 0.96
+
 proc to_dbu {value dbu} {
     return [expr {round($value * $dbu)}]
 }
@@ -69,7 +74,7 @@ set columns [list \
 
 set top [snap [expr {$core_top - $height}] $pin_grid]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
-if {$top - 2 * $height < $core_bottom} {
+if {$top - 2 * ($height + $stack_gap) < $core_bottom} {
     utl::error FLW 904 "macros: a column of three SRAMs does not fit in the core's height"
 }
 foreach column $columns {
@@ -80,6 +85,6 @@ foreach column $columns {
         $inst setLocation [to_dbu $x $dbu] [to_dbu $y $dbu]
         $inst setPlacementStatus FIRM
         puts [format "macros: %s at %.3f %.3f %s" [$inst getName] $x $y $orient]
-        set y [expr {$y - $height}]
+        set y [expr {$y - $height - $stack_gap}]
     }
 }

@@ -1,0 +1,1 @@
+# Global and detailed route settings for fornax_lnk
