@@ -11,7 +11,8 @@ module fornax_lnk_tb;
   localparam int SWEEP_DELAY   = 3;
   localparam int SEND_DELAY    = 255 + HALF_CELLS + 8;
   localparam int LATENCY_BASE  = 268 + HALF_CELLS;
-  localparam int MAX_EVENTS    = 24 * STEPS;
+  localparam int NEAR_MISSES   = 9 * STEPS;
+  localparam int MAX_EVENTS    = 24 * STEPS + NEAR_MISSES;
   localparam int MAX_LINES     = 8192;
   localparam int MAX_SEQUENCE  = 4096;
   localparam int SOURCE_DEPTH  = 4096;
@@ -546,7 +547,8 @@ module fornax_lnk_tb;
 
   // core-side monitor: source, loader, outputs
 
-  longint reset_cycle = -100;
+  // both resets are low from time 0
+  longint reset_cycle = 0;
   longint release_cycle = -100;
   logic [TRACK_BITS-1:0] trk_previous;
   logic [23:0] west_previous;
@@ -555,6 +557,8 @@ module fornax_lnk_tb;
   logic   trk_valid_previous = 0;
   int     west_sweeps = 0;
   longint west_sweep_cycle [0:MAX_SEQUENCE-1];
+
+  real last_core_edge = 0.0;
 
   always @(posedge clk_core) begin
     int slot;
@@ -726,6 +730,7 @@ module fornax_lnk_tb;
       pix_last     <= 1'($urandom);
     end
 
+    last_core_edge = $realtime;
     cycle <= cycle + 1;
   end
 
@@ -761,7 +766,7 @@ module fornax_lnk_tb;
   // ring
 
   longint      ring_cycle = 0;
-  longint      ring_reset_cycle = -100;
+  longint      ring_reset_cycle = 0;
   longint      tx_cycle;
   logic [15:0] rx_header [$];
   logic [63:0] rx_data   [$];
@@ -816,6 +821,16 @@ module fornax_lnk_tb;
 
   always @(negedge rst_ring_n)
     ring_reset_cycle = ring_cycle;
+
+  // Words are chosen at a rising edge and put on the pins at the falling edge after it. Pins
+  // written straight from the steps below were seen stale by the flattened netlist in simulation.
+  logic [15:0] ring_word = 16'h0;
+  logic        ring_word_valid = 1'b0;
+
+  always @(negedge clk_ring) begin
+    ring_in_valid <= ring_word_valid;
+    ring_in_data  <= ring_word;
+  end
 
   function automatic logic [15:0] header_of(input bit response, input bit broadcast, input bit write,
                                             input bit error, input int hops, input logic [7:0] address);
@@ -894,21 +909,54 @@ module fornax_lnk_tb;
     bits[64 * (phi - 1 + position / 8) + base + layer * (position % 8) + slope] = 1'b1;
   endfunction
 
-  // every lane of every cell decides a track in turn, with offsets that step through the window
+  function automatic int field_offset(input logic [31:0] mask, input int layer);
+    case (layer)
+      0: return int'(mask[23:19]);
+      1: return int'(mask[18:14]);
+      2: return int'(mask[13:9]);
+      default: return int'(mask[6:2]);
+    endcase
+  endfunction
+
+  function automatic int field_slope(input logic [31:0] mask, input int layer);
+    if (layer == 2)
+      return int'(mask[8:7]);
+    if (layer == 3)
+      return int'(mask[1:0]);
+    return 0;
+  endfunction
+
+  function automatic void set_layer_pixel(inout logic [EVENT_BITS-1:0] bits, input int phi, input int layer,
+                                          input int position, input int slope);
+    case (layer)
+      0: set_pixel(bits, phi, 0, position, 0, 1);
+      1: set_pixel(bits, phi, 8, position, 0, 1);
+      2: set_pixel(bits, phi, 16, position, slope, 3);
+      default: set_pixel(bits, phi, 40, position, slope, 3);
+    endcase
+  endfunction
+
+  // Every lane of every cell decides a track in turn, with offsets that step through the window.
+  // Then near misses: two cells three apart see the masks of one step in all 24 lanes with one
+  // superlayer missing, and the positions one offset bit away from it set, so that a select that
+  // also answers a neighbouring offset makes a track appear. The masks are not tolerant, so a near
+  // miss leaves its cell empty.
   function automatic void make_select_case(input int events);
     logic [31:0] mask;
     logic [31:0] masks [0:23][0:STEPS-1];
     logic [EVENT_BITS-1:0] bits;
     int lane;
     int step;
-    int missing;
-    int shift;
+    int index;
+    int position;
+    int slope;
+    bit skip;
+    bit used [0:23][0:2];
     line_count = 0;
     for (int l = 0; l < 24; l++)
       for (int j = 0; j < STEPS; j++) begin
         mask = 32'h0;
         mask[31] = 1'b1;
-        mask[30] = ($urandom % 8 == 0);
         mask[29] = 1'($urandom);
         mask[28:24] = 5'($urandom);
         mask[23:19] = 5'(j % 24);
@@ -924,27 +972,56 @@ module fornax_lnk_tb;
         dict_line[line_count] = {4'(r), 8'(4 * r + j), masks[2 * r + 1][j], masks[2 * r][j]};
         line_count++;
       end
-    event_count = events;
-    if (events > MAX_EVENTS)
+    event_count = events + NEAR_MISSES;
+    if (event_count > MAX_EVENTS)
       fail("bench: select sweep longer than the event store");
+
+    // targets
     for (int e = 0; e < events; e++) begin
       bits = '0;
       for (int c = 1; c <= CELLS; c++) begin
         lane = (e + 7 * c) % 24;
         step = (e / 24 + 5 * c) % STEPS;
-        mask = masks[lane][step];
-        // a quarter of the targets lack one hit and have a pixel beside it instead
-        missing = ((e + 3 * c) % 4 == 3) ? (e / 4 + c) % 4 : -1;
-        shift = (e % 2 == 0) ? 1 + (e / 8) % 3 : -1 - (e / 8) % 3;
-        set_pixel(bits, c, 0, missing == 0 ? (int'(mask[23:19]) + shift + 24) % 24 : int'(mask[23:19]), 0, 1);
-        set_pixel(bits, c, 8, missing == 1 ? (int'(mask[18:14]) + shift + 24) % 24 : int'(mask[18:14]), 0, 1);
-        set_pixel(bits, c, 16, missing == 2 ? (int'(mask[13:9]) + shift + 24) % 24 : int'(mask[13:9]), mask[8:7], 3);
-        set_pixel(bits, c, 40, missing == 3 ? 4 + (int'(mask[6:2]) - 4 + shift + 16) % 16 : int'(mask[6:2]),
-                  mask[1:0], 3);
+        for (int layer = 0; layer < 4; layer++)
+          set_layer_pixel(bits, c, layer, field_offset(masks[lane][step], layer),
+                          field_slope(masks[lane][step], layer));
       end
       event_bits[e] = bits;
       halo_line[e] = 50'h0;
     end
+
+    // near misses, leaving out positions that are the missing superlayer of a mask with the same
+    // inner offsets, which would then match
+    index = events;
+    for (int layer = 0; layer < 4; layer++)
+      for (int j = 0; j < (layer < 2 ? 24 : STEPS); j++) begin
+        for (int p = 0; p < 24; p++)
+          for (int s = 0; s < 3; s++)
+            used[p][s] = 0;
+        for (int k = 0; k < 48; k++)
+          used[field_offset(masks[k % 24][(j + 24 * (k / 24)) % STEPS], layer)]
+              [field_slope(masks[k % 24][(j + 24 * (k / 24)) % STEPS], layer)] = 1;
+        for (int first = 1; first <= 3; first++) begin
+          bits = '0;
+          for (int k = 0; k < 48; k++) begin
+            mask = masks[k % 24][j];
+            for (int other = 0; other < 4; other++)
+              if (other != layer)
+                set_layer_pixel(bits, first + 3 * (k / 24), other, field_offset(mask, other),
+                                field_slope(mask, other));
+            slope = field_slope(mask, layer);
+            for (int b = 0; b < 5; b++) begin
+              position = field_offset(mask, layer) ^ (1 << b);
+              skip = (layer < 3) ? position >= 24 : (position < 4 || position > 19);
+              if (!skip && !used[position][slope])
+                set_layer_pixel(bits, first + 3 * (k / 24), layer, position, slope);
+            end
+          end
+          event_bits[index] = bits;
+          halo_line[index] = 50'h0;
+          index++;
+        end
+      end
   endfunction
 
   bit drained = 0;
@@ -1008,19 +1085,21 @@ module fornax_lnk_tb;
     endtask
 
     // ring transfers, five words on consecutive ring cycles
+    // at_once: called at a rising edge, drive the header from that edge on
     static task automatic ring_put(input logic [15:0] header, input logic [63:0] data, input int words = 5,
-                                   input bit hold = 0);
+                                   input bit hold = 0, input bit at_once = 0);
       for (int w = 0; w < words; w++) begin
-        @(posedge clk_ring);
+        if (w > 0 || !at_once)
+          @(posedge clk_ring);
         if (w == 0)
           tx_cycle = ring_cycle + 1;
-        ring_in_valid <= 1'b1;
-        ring_in_data  <= (w == 0) ? header : data[16 * (w - 1) +: 16];
+        ring_word_valid = 1'b1;
+        ring_word       = (w == 0) ? header : data[16 * (w - 1) +: 16];
       end
       if (!hold) begin
         @(posedge clk_ring);
-        ring_in_valid <= 1'b0;
-        ring_in_data  <= 16'($urandom);
+        ring_word_valid = 1'b0;
+        ring_word       = 16'($urandom);
       end
     endtask
 
@@ -1459,6 +1538,15 @@ module fornax_lnk_tb;
       wait_drained($sformatf("event %0d", index));
     endtask
 
+    static task automatic lone_lasts(input int count);
+      for (int n = 0; n < count; n++) begin
+        while (source_pending() > 1000)
+          @(posedge clk_core);
+        push_lone_last();
+      end
+      wait_drained($sformatf("%0d lone pix_last beats", count));
+    endtask
+
     static task automatic reset_and_resume(input string what);
       core_reset(20.0);
       check_quiet_status({what, ": first ring access after the core reset"});
@@ -1542,6 +1630,16 @@ module fornax_lnk_tb;
       push_lone_last();
       send_one(1);
       info($sformatf("framing: %0d framing errors expected since the last reset", expect_framing));
+
+      // a counter past 16 bits, one framing error a cycle: the high half reads as the last
+      // low-half read captured it
+      lone_lasts(16'hfff0 - expect_framing + int'(loader_discarding));
+      check_reg(FRAMING_ERRORS, 16'hfff0, 16'hffff, "FRAMING_ERRORS low half before the carry");
+      lone_lasts(32);
+      check_reg(FRAMING_ERRORS + 1, 16'h0, 16'hffff, "FRAMING_ERRORS high half captured before the carry");
+      check_counter(FRAMING_ERRORS, expect_framing, "FRAMING_ERRORS after the carry");
+      if (expect_framing != 32'h1_0010)
+        fail($sformatf("bench: %0d framing errors expected after the carry", expect_framing));
       set_run(0, "framing stop");
       check_quiet_status("framing end");
       audit("framing end");
@@ -1716,7 +1814,19 @@ module fornax_lnk_tb;
       for (int i = 0; i < event_count; i++)
         push_event(i);
       wait_drained("dictionary events");
+
+      // a sweep right after a write to each SRAM, then every SRAM read back
+      for (int r = 0; r < 12; r++) begin
+        set_run(0, "stop for one write");
+        write_word(256 * r + 128, shadow[256 * r + 128], 0, 0, $sformatf("rewrite in SRAM %0d", r));
+        set_run(1, "sweep after a write");
+        push_event(r);
+        wait_drained($sformatf("event after a write to SRAM %0d", r));
+      end
       set_run(0, "dictionary stop");
+      for (int p = 0; p < 12 * 256; p++)
+        if (seen[p])
+          check_word(p, shadow[p], "read back after the sweeps");
       check_quiet_status("dictionary end");
       audit("dictionary end");
     endtask
@@ -1758,13 +1868,20 @@ module fornax_lnk_tb;
         expected[e] = expected_line(event_bits[e]);
         for (int c = 0; c < CELLS; c++)
           found += expected[e][24 * c + 23];
+        if (e >= 24 * STEPS)
+          for (int c = (e - 24 * STEPS) % 3 + 1; c <= CELLS; c += 3)
+            if (unresolved_track(event_bits[e], c) !== 24'h0)
+              fail($sformatf("bench: near miss %0d matches in cell %0d", e - 24 * STEPS, c));
       end
       info($sformatf("select sweep: %0d events, %0d of %0d cells with a track", event_count, found, CELLS * event_count));
       halo_style = LOCKSTEP;
       set_run(1, "select sweep");
       first = sequence_count;
-      for (int e = 0; e < event_count; e++)
+      for (int e = 0; e < event_count; e++) begin
+        while (source_pending() > SOURCE_DEPTH - 3)
+          @(posedge clk_core);
         push_event(e);
+      end
       wait_drained("select sweep", EVENT_PERIOD * event_count + 10000);
       if (sequence_count - first != event_count)
         fail($sformatf("select sweep: %0d events taken, %0d offered", sequence_count - first, event_count));
@@ -2169,6 +2286,10 @@ module fornax_lnk_tb;
       for (int p = 0; p < 4096; p++)
         shadow[p] = 64'h0;
       check_reg(CONTROL, 16'h0, 16'hffff, "CONTROL reads clear as 0");
+      write_reg(DICT_ADDRESS, 16'h0a40, 0, "DICT_ADDRESS during a clear");
+      check_reg(DICT_ADDRESS, 16'h0a40, 16'hffff, "DICT_ADDRESS written during a clear");
+      if ($realtime >= clear_sent + clear_time)
+        fail("bench: the ring was too slow to meet the clear");
       for (int attempt = 0; attempt < 40; attempt++) begin
         bit during;
         bit after;
@@ -2226,6 +2347,8 @@ module fornax_lnk_tb;
       write_reg(CONTROL, 16'h0002, 1, "clear while running");
       check_reg(CONTROL, 16'h0001, 16'hffff, "CONTROL after a refused clear");
       write_reg(HALO_WINDOW, 16'h1, 0, "HALO_WINDOW while running");
+      write_reg(DICT_ADDRESS, 16'h0b7e, 0, "DICT_ADDRESS while running");
+      check_reg(DICT_ADDRESS, 16'h0b7e, 16'hffff, "DICT_ADDRESS written while running");
 
       // accesses while an event is in the design and run is clear
       set_run(0, "stop to load");
@@ -2242,19 +2365,31 @@ module fornax_lnk_tb;
         if ($realtime < sent + clear_time) begin
           if (!status[SWEEP_RUNNING] || status[IDLE] || status[BUFFER_A] == status[BUFFER_B])
             fail($sformatf("STATUS %h with an event in its sweep", status));
-          // events take buffers A and B in turn
+          // events take buffers A and B in turn, from A after a core reset
+          if (k == 0 && !status[BUFFER_A])
+            fail($sformatf("STATUS %h: the first event after a core reset is not in buffer A", status));
           if (k == 1 && status[BUFFER_A] == buffer_a)
             fail($sformatf("two events in a row both in buffer %s", buffer_a ? "A" : "B"));
           buffer_a = status[BUFFER_A];
-          expect_word_refused(0, "read with an event inside");
+          if (k == 0)
+            expect_word_refused(0, "read with an event inside");
+          else
+            write_reg(DICT_ADDRESS, 16'(dict_line[5][75:64]), 0, "DICT_ADDRESS with an event inside");
         end else begin
           fail("bench: the ring was too slow to meet the sweep");
         end
-        if ($realtime < sent + clear_time)
+        if ($realtime >= sent + clear_time)
+          fail("bench: the ring was too slow to meet the sweep");
+        else if (k == 0)
           write_reg(CONTROL, 16'h0002, 1, "clear with an event inside");
         wait_drained("event inside");
         check_quiet_status("after the event");
       end
+
+      // the word access goes to the address written while the event was inside
+      check_word(int'(dict_line[5][75:64]), shadow[dict_line[5][75:64]],
+                 "word at the address written during a sweep");
+      check_reg(DICT_ADDRESS, 16'(dict_line[5][75:64] + 1), 16'hffff, "DICT_ADDRESS after that word");
       check_word(12'hafe, shadow[12'hafe], "read once idle");
 
       // counters
@@ -2294,6 +2429,8 @@ module fornax_lnk_tb;
       set_run(0, "before the core reset");
       write_reg(HALO_WINDOW, 16'h3, 0, "HALO_WINDOW before the core reset");
       write_word(12'h456, 64'h0bad_f00d_0000_0456, 0, 0, "word before the core reset");
+      if (expect_events % 2 == 0)
+        fail("bench: an even number of events before the core reset leaves buffer A next anyway");
       core_reset(20.0);
       check_reg(CONTROL, 16'h0, 16'hffff, "CONTROL after the core reset");
       check_reg(HALO_WINDOW, 16'h1, 16'hffff, "HALO_WINDOW after the core reset");
@@ -2301,6 +2438,25 @@ module fornax_lnk_tb;
       check_quiet_status("STATUS after the core reset");
       audit("after the core reset");
       check_word(12'h456, 64'h0bad_f00d_0000_0456, "word kept through the core reset");
+
+      // the first event after the core reset takes buffer A
+      halo_style = LOCKSTEP;
+      set_run(1, "event after the core reset");
+      taken = sequence_count;
+      push_lone_last();
+      push_event(3);
+      while (sequence_count == taken)
+        @(posedge clk_core);
+      sent = $realtime;
+      read_reg(STATUS, status, 0, "STATUS after the core reset");
+      if ($realtime >= sent + clear_time)
+        fail("bench: the ring was too slow to meet the sweep");
+      else if (!status[BUFFER_A] || status[BUFFER_B])
+        fail($sformatf("STATUS %h: the first event after a core reset is not in buffer A", status));
+      wait_drained("event after the core reset");
+      set_run(0, "stop after the core reset");
+      check_quiet_status("registers end");
+      audit("registers end");
     endtask
 
     static task automatic load_dictionary_lines(input bit broadcast, input string what);
@@ -2309,7 +2465,11 @@ module fornax_lnk_tb;
     endtask
 
     // core reset: pulses that meet a ring write, resets in mid-traffic
-    static task automatic reset_meets_write(input real width, input bit after_release, input int step, input int trial);
+    // edge_at: time of the reset edge named by after_release, from the ring edge before the header
+    // outcome: 0 refused, 1 done before the reset, 2 done after it
+    static task automatic reset_meets_write(input real width, input bit after_release, input real edge_at,
+                                            input string label, input int trial, output int outcome,
+                                            input int sram = 1, input bit mid_cycle = 0);
       int          target;
       logic [63:0] word;
       logic [63:0] at_target;
@@ -2323,13 +2483,14 @@ module fornax_lnk_tb;
       bit          error;
       real         reset_at;
       real         shift;
+      real         edge_time;
       int          places;
       string       what;
 
-      target = 12'h100 + 2 * trial;
+      target = 256 * sram + 16 + 2 * trial;
       word   = {1'b0, 15'(trial), 16'hd10d, 1'b0, 31'($urandom)};
-      what   = $sformatf("%0.0f ns core reset, write raised around its %s, step %0d", width,
-                         after_release ? "release" : "assertion", step);
+      what   = $sformatf("%0.0f ns core reset, write to SRAM %0d raised around its %s, %s", width, sram,
+                         after_release ? "release" : "assertion", label);
       write_reg(HALO_WINDOW, 16'h3, 0, what);
       write_reg(DICT_ADDRESS, 16'(target), 0, what);
       dict_pointer = target;
@@ -2337,10 +2498,18 @@ module fornax_lnk_tb;
 
       // the request rises a few ring cycles after the header: aim the reset edge there
       @(posedge clk_ring);
-      reset_at = (3 + step) * ring_period + 0.3 - (after_release ? width : 0.0);
+      reset_at = edge_at - (after_release ? width : 0.0);
       shift = 0.0;
       while (reset_at + shift < 0.5)
         shift += ring_period;
+
+      // Moved to the middle of its core cycle, the edge of a sweep in steps of one core period
+      // lands once in every cycle, whatever the phase between the two clocks.
+      if (mid_cycle) begin
+        edge_time = $realtime + shift + edge_at;
+        edge_time = last_core_edge + ($floor((edge_time - last_core_edge) / core_period) + 0.5) * core_period;
+        reset_at = edge_time - $realtime - shift - (after_release ? width : 0.0);
+      end
       fork
         begin
           #(shift);
@@ -2356,6 +2525,7 @@ module fornax_lnk_tb;
       join
       wait_core(40);
 
+      outcome = 0;
       if (!got) begin
         fail($sformatf("%s: no response", what));
         return;
@@ -2380,6 +2550,8 @@ module fornax_lnk_tb;
         fail($sformatf("%s: reported refused but performed", what));
       else if (!error && places != 1)
         fail($sformatf("%s: reported done but written %0d times", what, places));
+      if (!error)
+        outcome = (at_target === word) ? 1 : 2;
       info($sformatf("%s: %s", what, error ? "refused" : (at_target === word ? "done before the reset"
                                                                              : "done after the reset")));
     endtask
@@ -2423,6 +2595,8 @@ module fornax_lnk_tb;
     static task automatic run_core_reset();
       real widths [0:4] = '{3.0, 8.0, 15.0, 25.0, 100.0};
       int  trial;
+      int  outcome;
+      int  boundary;
       load_case("basic");
       start_run();
 
@@ -2430,9 +2604,35 @@ module fornax_lnk_tb;
       for (int w = 0; w < 5; w++)
         for (int side = 0; side < 2; side++)
           for (int step = 0; step < 6; step++) begin
-            reset_meets_write(widths[w], side == 1, step, trial);
+            reset_meets_write(widths[w], side == 1, (3 + step) * ring_period + 0.3, $sformatf("step %0d", step),
+                              trial, outcome);
             trial++;
           end
+
+      // Assertion and release in every core cycle around the rise of the request, so that one
+      // request is first seen in the first cycle after the reset. The last assertion that still
+      // stops the write meets it just before its SRAM takes it, and is repeated for every SRAM.
+      boundary = -100;
+      for (int side = 0; side < 2; side++)
+        for (int step = -8; step < 8; step++) begin
+          reset_meets_write(8.0, side == 1, 7 * ring_period + step * core_period,
+                            $sformatf("core cycle %0d from the edge after the last word", step), trial, outcome,
+                            1, 1);
+          if (side == 0 && outcome == 1 && boundary == -100)
+            boundary = step - 1;
+          trial++;
+        end
+      if (boundary < -8) begin
+        fail("bench: no assertion in the sweep let the write through, or all did");
+      end else begin
+        for (int sram = 0; sram < 12; sram++)
+          if (sram != 1) begin
+            reset_meets_write(8.0, 0, 7 * ring_period + boundary * core_period,
+                              $sformatf("core cycle %0d from the edge after the last word", boundary), trial,
+                              outcome, sram, 1);
+            trial++;
+          end
+      end
       info($sformatf("core reset: %0d write trials", trial));
 
       // a core reset stops a clear
@@ -2460,31 +2660,36 @@ module fornax_lnk_tb;
     static task automatic run_ring_reset();
       logic [15:0] value;
       logic [15:0] reply;
+      logic [63:0] data;
+      logic [15:0] address;
+      logic [15:0] marker;
       bit          inflight_back;
-      bit          first_back;
+      int          probe_back;
+      int          probe_edge;
       int          prior;
       int          delta;
-      logic [15:0] header;
-      logic [63:0] data;
       bit          putting;
-      bit          first_at_once;
-      real         quiet_from;
       load_case("basic");
       start_run();
       load_dictionary(0, "ring reset dictionary");
       halo_style = LOCKSTEP;
       set_run(1, "traffic");
-      for (int i = 0; i < 2 * event_count; i++)
+      for (int i = 0; i < 4 * event_count; i++)
         push_event(i % event_count);
+      address = 16'(dict_pointer);
 
       for (int step = 0; step < 16; step++) begin
         prior = expect_refused;
+        marker = 16'h0900 + 16'(step);
         ring_flush("before a ring reset");
+        if (source_pending() == 0)
+          fail($sformatf("bench: the events ran out before ring reset step %0d", step));
+
+        // a dictionary write in flight meets the reset
         putting = 1;
         fork
           begin
             ring_put(header_of(0, 0, 1, 0, 0, DICT_WORD), {32'hfeed_0000 + step, $urandom});
-            quiet_from = $realtime;
             putting = 0;
           end
           begin
@@ -2492,38 +2697,63 @@ module fornax_lnk_tb;
             #0.3;
             rst_ring_n = 1'b0;
             wait_ring(1 + step % 3);
-            #0.3;
-            rst_ring_n = 1'b1;
-            first_at_once = !putting && $realtime - quiet_from > ring_period;
-            wait (!putting);
-            ring_put(header_of(0, 0, 0, 0, 0, HALO_WINDOW), {$urandom, $urandom});
+            fork
+              begin
+                #0.3;
+                rst_ring_n = 1'b1;
+              end
+              begin
+                // A DICT_ADDRESS write at the first, second or third edge after the pin rises, with
+                // the input low at the edge before, or later while the cut write still holds the line.
+                // Edge 0 is the current one, and a header driven at edge n - 1 arrives at edge n.
+                probe_edge = 1;
+                while (probe_edge <= (step + step / 3) % 3 || putting || ring_in_valid) begin
+                  @(posedge clk_ring);
+                  probe_edge++;
+                end
+                ring_put(header_of(0, 0, 1, 0, 0, DICT_ADDRESS), {48'h0, marker}, 5, 0, 1);
+              end
+            join
           end
         join
         wait_ring(60);
+
         inflight_back = 0;
-        first_back = 0;
+        probe_back = 0;
         while (rx_header.size() > 0) begin
           reply = rx_header.pop_front();
           data  = rx_data.pop_front();
-          value = data[15:0];
           void'(rx_cycle.pop_front());
           if (reply === header_of(1, 0, 1, 1, 0, DICT_WORD))
             inflight_back = 1;
-          else if (reply === header_of(1, 0, 0, 0, 0, HALO_WINDOW) && value === 16'(window))
-            first_back = 1;
+          else if (reply === header_of(1, 0, 1, 0, 0, DICT_ADDRESS) && data === {48'h0, marker})
+            probe_back++;
           else
-            fail($sformatf("ring reset step %0d: packet %h %h came back", step, reply, value));
+            fail($sformatf("ring reset step %0d: packet %h %h came back", step, reply, data));
         end
-        if (first_at_once && !first_back)
-          fail($sformatf("ring reset step %0d: the access in the first cycle after release was lost", step));
+
+        // the node is in reset up to the second edge after the pin rises
+        if (probe_edge <= 2 && probe_back != 0)
+          fail($sformatf("ring reset step %0d: a header at edge %0d after rst_ring_n rose was answered",
+                         step, probe_edge));
+        if (probe_edge > 2 && probe_back != 1)
+          fail($sformatf("ring reset step %0d: a header at edge %0d after rst_ring_n rose was answered %0d times",
+                         step, probe_edge, probe_back));
+        if (probe_edge > 2)
+          address = marker;
+        check_reg(DICT_ADDRESS, address, 16'hffff, $sformatf("ring reset step %0d, DICT_ADDRESS", step));
+        dict_pointer = int'(address);
+
+        // the cut write is refused once at most, never repeated
         read_reg(REFUSED, value, 0, "REFUSED after a ring reset");
         delta = int'(value) - prior;
         if (delta < 0 || delta > 1 || (inflight_back && delta != 1))
           fail($sformatf("ring reset step %0d: REFUSED moved by %0d, response %0s", step, delta,
                          inflight_back ? "seen" : "lost"));
         expect_refused = int'(value);
-        info($sformatf("ring reset step %0d: write %s (counted %0d), access after the release %s", step,
-                       inflight_back ? "answered" : "lost", delta, first_back ? "answered" : "lost"));
+        info($sformatf("ring reset step %0d: write %s (counted %0d), header at edge %0d %s", step,
+                       inflight_back ? "answered" : "lost", delta, probe_edge,
+                       probe_back > 0 ? "answered" : "not taken"));
         wait_ring(3);
       end
       wait_drained("ring reset traffic");
