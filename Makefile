@@ -5,7 +5,7 @@ BUILD ?= build
 SIGNOFF_CONFIG := signoff/fornax_lnk.toml
 PYTHON ?= python3
 
-.PHONY: all ci model cases check-model bench mutants signoff clean
+.PHONY: all ci model cases check-model bench signoff clean
 
 all: place
 
@@ -21,12 +21,9 @@ check-model:
 cases:
 	$(PYTHON) model/make_cases.py
 
-# Front-end sign-off: lock, design and bench (mutants once the bench passes)
+# Front-end sign-off: lock, design, bench, coverage and mutants
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
-
-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # Everything that runs on each landing
 ci: check-tools check-model bench place early equiv check-floorplan
