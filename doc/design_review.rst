@@ -6,7 +6,8 @@ cases worked through it step by step. Each finding below keeps its failing
 case and its severity. The fix is given as built at six cells, in the
 Fornax-LNK interface specification and the Fornax-LNK plan, with the run or
 check that covers it. Bench runs are named by their ``+test`` argument.
-Figures that need a routed layout are marked as not yet measured.
+Routed figures come from the first full pass to GDS and sign-off (runs,
+first full pass), and what that pass did not measure is marked so.
 
 .. list-table::
    :header-rows: 1
@@ -38,12 +39,13 @@ Figures that need a routed layout are marked as not yet measured.
      - high
      - At most 650 ps of logic per stage at SS. Each mask stage keeps a
        copy of its tag for each matcher that it feeds, which cuts the
-       fan-out that made up most of the select stage's delay at placement. The select may still be
-       split into two stages at the cost of one cycle.
-     - ``runs/placement.rst``: placed WNS +65.4 ps at 943 ps with ideal
-       clocks, before the tag copy. The select stage carried about 740 ps
-       and the first compare stage about 730 ps of logic and wire, above
-       the budget. Routed timing is not yet measured.
+       fan-out that made up most of the select stage's delay at placement.
+       The select keeps one stage, because routed timing meets 943 ps.
+     - Trial placement in runs: WNS +65.4 ps at 943 ps with ideal clocks,
+       before the tag copy, with about 740 ps of logic and wire in the
+       select stage and 730 ps in the first compare stage. First full
+       pass: routed setup WNS at SS +59.2 ps at 943 ps (flow report) and
+       +97.1 ps at 980 ps (full sign-off), TNS 0.
    * - DR-03
      - A base closed only at 980 ps cannot reach 943 ps in an ECO of 3%,
        because the 768 select trees finish together and gaining 37 ps
@@ -51,9 +53,10 @@ Figures that need a routed layout are marked as not yet measured.
      - high
      - Synthesis, placement, clock tree and repair aim at 943 ps from the
        start. The base is signed off at 980 ps. At six cells there are 576
-       trees and about 1,650 instances allowed.
-     - Routed timing of the base at 943 ps in runs/, counting failing
-       endpoints and the instances on their paths against 3%. Not yet run.
+       trees, and 3% of the 65,437 placed cells allows 1,963 instances.
+     - First full pass: the routed base has no failing endpoint at 943 ps
+       in the flow's own report (WNS +59.2 ps, TNS 0), so no instance
+       would need to change. The stepping B ECO itself is not yet run.
    * - DR-04
      - A core reset that lands on beat 1 while the registered ``pix_ready``
        still reads high makes the source count a beat that the loader
@@ -80,8 +83,9 @@ Figures that need a routed layout are marked as not yet measured.
      - ``dictionary``: a clear and a load over the ring after 10,000 idle
        cycles. The four-state reset simulation (``tests/reset_sim``). The
        idle power script (``scripts/idle_power.tcl`` with
-       ``tests/idle_power``), one event and then 10,000 idle cycles. Idle
-       power is not yet measured.
+       ``tests/idle_power``) runs one event and then 10,000 idle cycles.
+       It gives 14.65% of full load on the placed netlist without a clock
+       tree (estimate). The routed figure is not yet measured.
    * - DR-06
      - Two slices started 100 cycles apart each queue events while stopped
        and stay 100 cycles apart, so every halo strobe misses its window.
@@ -176,8 +180,9 @@ Figures that need a routed layout are marked as not yet measured.
        ``PHI_CELLS = 6`` (55,136 cells, 8,015 um2 of standard cells and
        8,427 um2 of SRAM), and the core at 47% and 3:2 is
        229.07 x 152.82 um.
-     - ``runs/first_synthesis.rst``: 70,755 cells at eight cells and
-       55,136 at six, against about 50,000 planned.
+     - First synthesis in runs: 70,755 cells at eight cells and 55,136 at
+       six, against about 50,000 planned. First full pass: die
+       231.228 x 154.98 um with 65,437 placed cells.
    * - DR-15
      - A workload dictionary of a few hundred words gives far less mask
        activity than a full one, so full-load power, the idle ratio and the
@@ -187,7 +192,9 @@ Figures that need a routed layout are marked as not yet measured.
        valid masks), and the idle power check takes its full-load activity
        from that case.
      - ``workload``, and the full-load window of the idle power script.
-       Power is not yet measured.
+       Idle power on the placed netlist is 14.65% (estimate, no clock
+       tree), and on the routed netlist not yet measured. The static IR
+       drop of the routed block is 0.63% (estimate).
    * - DR-16
      - Read data and status crossing from the core to the ring were missing
        from the crossing list, and a 32-bit counter read in two halves

@@ -5,8 +5,9 @@ A chip covers 48 phi cells with eight Fornax-LNK slices of six cells, side by
 side from west to east, and six chips close the circle. Every slice takes
 the same event stream, sweeps its own cells, and swaps its edge tracks with
 the slices on either side over the halo ports. The slices of a chip share a
-configuration ring, which loads the same dictionary into all of them. The
-ports, formats and registers are specified in the Fornax-LNK interface
+configuration ring, which loads the same dictionary into all of them. A
+routed slice is 231.228 x 154.98 um, with its long edges north and south.
+The ports, formats and registers are specified in the Fornax-LNK interface
 specification, and the floorplan and clocks in the Fornax-LNK plan.
 
 Event source
@@ -165,7 +166,8 @@ The ``clk_core`` pin is at the middle of each slice's south edge and the
 ``clk_ring`` pin at the west end of it. The base revision runs ``clk_core``
 at 980 ps and stepping B at 943 ps. The halo links need the ``clk_core`` of
 neighbouring slices to run at the same frequency, with their skew inside
-the halo budget above.
+the halo budget above. Inside a routed slice the core skew is 46.6 ps at
+SS, 36.9 ps at TT and 35.4 ps at FF.
 
 ``rst_core_n`` and ``rst_ring_n`` are asserted asynchronously and released
 inside the slice through a synchronizer in their own domain. A pulse of any
@@ -185,9 +187,11 @@ A ring reset of one slice drops any packet inside its node, and the
 controller sees that packet as lost. After release the node takes a new
 packet once the core's acknowledge is down and ``ring_in_valid`` has been
 low, so a controller that keeps the ring idle through the reset may send a
-header in the first cycle after release. The outcome of a ring access that
-meets either reset is stated in the Fornax-LNK interface specification,
-Configuration ring and Resets.
+header at the third rising edge of ``clk_ring`` after ``rst_ring_n`` rises,
+the first after the node's reset ends. A word at the first or second edge
+is not taken. The outcome of a ring access that meets either reset is
+stated in the Fornax-LNK interface specification, Configuration ring and
+Resets.
 
 SRAM estimates
 --------------
@@ -202,8 +206,11 @@ that rest on it are estimates:
 * The SRAM read and write paths, and hold at the SRAM inputs at the fast
   corner.
 * The idle power, in which the twelve SRAMs' 1.55 mW of leakage counts
-  against 15% of the full-load standard-cell power.
-* The static IR drop near the two SRAM corners.
+  against 15% of the full-load standard-cell power. It is 14.65% on the
+  placed netlist without a clock tree, and not yet measured on the routed
+  netlist.
+* The static IR drop near the two SRAM corners, 0.63% of the supply on the
+  routed slice.
 
 A production memory replaces the LEF, the Liberty at each corner and the
 simulation model, and these figures must then be measured again. The

@@ -238,10 +238,10 @@ Ideal clocks leave out the 65 ps that the budget keeps for clock derate and
 skew, so these two stages are the ones to watch once the tree is in. Most of
 the select stage's delay was the fan-out of one tag register into the
 window selects of two matchers, which the per-matcher copy of the tag now
-removes. The compare stage stays as it is until routed timing shows whether
-it binds. If the select still misses after routing, the A/B select gets its
-own register stage and the latency grows by one cycle. Routed timing is not
-yet measured.
+removes. After routing (runs, first full pass) the worst setup slack at SS
+is +59.2 ps at 943 ps in the flow's report and +97.1 ps at 980 ps in the
+full sign-off, with TNS 0. Neither stage binds, so the select keeps its
+single stage and the compare stays as it is.
 
 The SRAM has only a typical timing view, so its arcs take a 10% derate and
 its 218 ps clock-to-output counts as 240 ps. A read register next to the
@@ -250,7 +250,9 @@ side there. At the fast corner the SRAM inputs need 50 ps of hold against
 about 51 ps of clock-to-output from the driving flops, which leaves -7 ps
 after the 8 ps hold uncertainty, so these inputs need hold buffers. The same
 holds for the short hops between mask stages, and the repair after the
-clock tree works to a hold margin of 15 ps at the fast corner for them.
+clock tree works to a hold margin of 15 ps at the fast corner for them. On
+the routed block the worst hold slack in the full sign-off is +7.4 ps at
+the fast corner.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -312,7 +314,8 @@ Rounded to whole sites (0.054 um) and rows (0.27 um) the core is
 1.08 um on every side makes the die 231.228 x 154.980 um. The flow freezes
 this outline, so a later netlist does not move it. After scan insertion and
 timing repair the trial placement held 9,321 um2 of cells, 51% of the core
-with the SRAMs.
+with the SRAMs. The routed block (runs, first full pass) has the same die
+and 65,437 placed cells of 9,840 um2, 52.6% of the core.
 
 SRAMs and channels
 ~~~~~~~~~~~~~~~~~~
@@ -507,8 +510,9 @@ northern corners. For sizing the grid we take a conservative density of
 1.5 W/mm2, at which the 0.0350 mm2 core draws about 52 mW, or 75 mA. A grid
 that passes 75 mA within 21 mV has an effective resistance of 0.28 ohm or
 less from the bumps, and the SRAM corners are where it is tested hardest.
-These are sizing figures that rest on the typical-only SRAM model. The
-static drop is not yet measured.
+These are sizing figures that rest on the typical-only SRAM model. The full
+sign-off on the routed block measured a static drop of 4.39 mV, 0.63% of
+the supply. It rests on the assumed SRAM power and is an estimate.
 
 Clocks and modes
 ----------------
@@ -561,7 +565,9 @@ pin is taken off its net while the tree is built, and then hung on a buffer
 of its own beside the pin, a copy of the leaf buffer of the nearest
 register on the same gated clock, so that the SRAM is clocked with its read
 register. The ring clock has a small tree of its own for the ring node.
-Core skew is not yet measured.
+On the routed block our skew script (``scripts/clock_skew.tcl``, over the
+registers and SRAM clock pins) gives 46.6 ps at SS, 36.9 ps at TT and
+35.4 ps at FF.
 
 Note that the gate's clock arrives early, so the path from an enable flop to
 its gate has the tree's insertion delay less time than a leaf-to-leaf path.
@@ -645,7 +651,9 @@ with back-to-back events, and its idle activity is one event followed by
 10,000 idle cycles. The workload case fills all 3,072 words of the
 dictionary (5,964 valid masks), so its activity stands for full load. The
 figures rest on the typical-only SRAM model and are estimates in any case.
-Idle power is not yet measured.
+On the placed netlist, which has no clock tree yet, the idle power is
+14.65% of the full-load standard-cell power. The figure on the routed
+netlist is not yet measured.
 
 Resets
 ------
@@ -677,9 +685,9 @@ Stepping B
 Stepping B runs at 943 ps and is a timing ECO on the routed base database.
 Netlist function, macro placement, pins, power grid, clock gates and clock
 tree topology stay frozen. Each round is a script that may resize, swap Vt,
-buffer or move at most 3% of the instances, about 1,650 of the 55,136 cells
-of the synthesized netlist (the routed count sets the exact figure), and
-logs WNS, TNS and the instances that it touched. The result must be
+buffer or move at most 3% of the instances, 1,963 of the 65,437 placed
+cells of the routed base, and logs WNS, TNS and the instances that it
+touched. The result must be
 equivalent to the frozen netlist and signed off at 943 ps under the same
 limits, in its own configuration ``fornax_lnk_b``, which adds a table of the
 frozen items against the base database.
@@ -692,6 +700,11 @@ above the 3%. The flow
 therefore aims at 943 ps from the start, in synthesis, placement, clock
 tree and repair, while the base is signed off at 980 ps. Stepping B then
 handles only the stragglers.
+
+The routed base (runs, first full pass) has no failing endpoint at 943 ps
+in the flow's own report, with a setup WNS of +59.2 ps at SS and TNS 0, so
+no instance would need to change. The stepping B ECO and its sign-off at
+943 ps are not yet run.
 
 Verification and sign-off
 -------------------------
@@ -732,7 +745,9 @@ by ``+test``:
    * - ``tracks``
      - the tie case and the clone case, each back to back and then paced
    * - ``selects``
-     - every lane of every cell deciding a track
+     - every lane of every cell deciding a track, then near misses, in
+       which a mask's pixel on one superlayer is left out and the positions
+       one offset bit away from it are set, and the cell must stay empty
    * - ``ring``
      - hop counts, responses, broadcast, cut packets, full-rate bursts at a
        busy node, and a two-node ring with a broadcast dictionary load
@@ -743,8 +758,9 @@ by ``+test``:
      - reset pulses of 3 to 100 ns around a ring write, and core resets in
        mid-traffic at each loader position with a packet passing the node
    * - ``ring_reset``
-     - ring resets at 16 points of a write in mid-traffic, and an access in
-       the first cycle after release
+     - ring resets at 16 points of a write in mid-traffic. An access at the
+       first or second ring edge after ``rst_ring_n`` rises must not be
+       taken, and one at the third must be taken and answered once.
 
 The Fornax-LNK design review lists every review finding with the run or
 check that covers it.
@@ -769,6 +785,9 @@ Flat timing across a hierarchy does not apply, because the block has one
 level. Each of these scripts must be seen to fail once on a bad input, and
 one that cannot run fails.
 
+The routed figures below come from the first full pass to GDS and sign-off
+(runs, first full pass), at 980 ps unless a row says otherwise.
+
 .. list-table:: Targets
    :header-rows: 1
 
@@ -777,8 +796,8 @@ one that cannot run fails.
      - Status
    * - setup at SS with OCV, hold at SS and FF
      - 980 ps base, 943 ps stepping B
-     - placed WNS +65.4 ps at 943 ps with ideal clocks. Routed timing not
-       yet measured.
+     - routed setup WNS +97.1 ps at 980 ps (full sign-off) and +59.2 ps at
+       943 ps (flow report), hold +7.4 ps at FF and +31.4 ps at SS
    * - event interval
      - 256 cycles or less
      - 256 cycles (workload run)
@@ -787,16 +806,17 @@ one that cannot run fails.
      - 272 cycles at ``HALO_WINDOW`` 1 (workload run), 274 at 3 (halo run)
    * - core skew
      - 80 ps or less
-     - not yet measured
+     - 46.6 ps at SS, 36.9 ps at TT, 35.4 ps at FF (skew script, routed)
    * - SLVT share
      - 25% of cells or less
-     - 2.0% at placement. Routed share not yet measured.
+     - 2.8% (SLVT script, routed)
    * - idle power
      - 15% of standard-cell power at full load or less
-     - not yet measured
+     - 14.65% on the placed netlist without a clock tree (estimate). Routed
+       figure not yet measured.
    * - static IR drop
      - 3% per rail (21 mV at 0.7 V)
-     - not yet measured
+     - 0.63% (4.39 mV) in the full sign-off (estimate)
 
 CI runs the command on the lock, the design and the bench, the flow through
 global placement with an equivalence check of its last netlist against the
