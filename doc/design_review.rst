@@ -45,7 +45,7 @@ first full pass), and what that pass did not measure is marked so.
        before the tag copy, with about 740 ps of logic and wire in the
        select stage and 730 ps in the first compare stage. First full
        pass: routed setup WNS at SS +59.2 ps at 943 ps (flow report) and
-       +97.1 ps at 980 ps (full sign-off), TNS 0.
+       +82.0 ps at 980 ps (full sign-off), TNS 0.
    * - DR-03
      - A base closed only at 980 ps cannot reach 943 ps in an ECO of 3%,
        because the 768 select trees finish together and gaining 37 ps
@@ -53,7 +53,7 @@ first full pass), and what that pass did not measure is marked so.
      - high
      - Synthesis, placement, clock tree and repair aim at 943 ps from the
        start. The base is signed off at 980 ps. At six cells there are 576
-       trees, and 3% of the 65,437 placed cells allows 1,963 instances.
+       trees, and 3% of the 65,685 placed cells allows 1,970 instances.
      - First full pass: the routed base has no failing endpoint at 943 ps
        in the flow's own report (WNS +59.2 ps, TNS 0), so no instance
        would need to change. The stepping B ECO itself is not yet run.
@@ -182,7 +182,7 @@ first full pass), and what that pass did not measure is marked so.
        229.07 x 152.82 um.
      - First synthesis in runs: 70,755 cells at eight cells and 55,136 at
        six, against about 50,000 planned. First full pass: die
-       231.228 x 154.98 um with 65,437 placed cells.
+       231.228 x 154.98 um with 65,685 placed cells.
    * - DR-15
      - A workload dictionary of a few hundred words gives far less mask
        activity than a full one, so full-load power, the idle ratio and the

@@ -239,7 +239,7 @@ skew, so these two stages are the ones to watch once the tree is in. Most of
 the select stage's delay was the fan-out of one tag register into the
 window selects of two matchers, which the per-matcher copy of the tag now
 removes. After routing (runs, first full pass) the worst setup slack at SS
-is +59.2 ps at 943 ps in the flow's report and +97.1 ps at 980 ps in the
+is +59.2 ps at 943 ps in the flow's report and +82.0 ps at 980 ps in the
 full sign-off, with TNS 0. Neither stage binds, so the select keeps its
 single stage and the compare stays as it is.
 
@@ -251,7 +251,7 @@ about 51 ps of clock-to-output from the driving flops, which leaves -7 ps
 after the 8 ps hold uncertainty, so these inputs need hold buffers. The same
 holds for the short hops between mask stages, and the repair after the
 clock tree works to a hold margin of 15 ps at the fast corner for them. On
-the routed block the worst hold slack in the full sign-off is +7.4 ps at
+the routed block the worst hold slack in the full sign-off is +7.7 ps at
 the fast corner.
 
 Port budgets
@@ -315,7 +315,7 @@ Rounded to whole sites (0.054 um) and rows (0.27 um) the core is
 this outline, so a later netlist does not move it. After scan insertion and
 timing repair the trial placement held 9,321 um2 of cells, 51% of the core
 with the SRAMs. The routed block (runs, first full pass) has the same die
-and 65,437 placed cells of 9,840 um2, 52.6% of the core.
+and 65,685 placed cells of 9,847 um2, 52.6% of the core.
 
 SRAMs and channels
 ~~~~~~~~~~~~~~~~~~
@@ -685,7 +685,7 @@ Stepping B
 Stepping B runs at 943 ps and is a timing ECO on the routed base database.
 Netlist function, macro placement, pins, power grid, clock gates and clock
 tree topology stay frozen. Each round is a script that may resize, swap Vt,
-buffer or move at most 3% of the instances, 1,963 of the 65,437 placed
+buffer or move at most 3% of the instances, 1,970 of the 65,685 placed
 cells of the routed base, and logs WNS, TNS and the instances that it
 touched. The result must be
 equivalent to the frozen netlist and signed off at 943 ps under the same
@@ -796,8 +796,8 @@ The routed figures below come from the first full pass to GDS and sign-off
      - Status
    * - setup at SS with OCV, hold at SS and FF
      - 980 ps base, 943 ps stepping B
-     - routed setup WNS +97.1 ps at 980 ps (full sign-off) and +59.2 ps at
-       943 ps (flow report), hold +7.4 ps at FF and +31.4 ps at SS
+     - routed setup WNS +82.0 ps at 980 ps (full sign-off) and +59.2 ps at
+       943 ps (flow report), hold +7.7 ps at FF and +9.1 ps at SS
    * - event interval
      - 256 cycles or less
      - 256 cycles (workload run)

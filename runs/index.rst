@@ -55,9 +55,9 @@ One row per run that decided something. Timing is at the slow corner and
    * - `First full pass <routed.rst>`_
      - RTL 19941a5, flow 0f9cd96
      - GDS, full sign-off
-     - +59.2 (943 ps), +97.1 (980 ps)
+     - +59.2 (943 ps), +82.0 (980 ps)
      - 0
-     - +7.4 (FF, 980 ps)
+     - +7.7 (FF, 980 ps)
      - 0
      - 0
-     - 9,840
+     - 9,847

@@ -7,6 +7,7 @@ GDS, aiming at 943 ps (``make final``, build ``build/layout``). The whole
 sign-off then ran on the routed DEF and GDS in both modes at every corner
 (``signoff run signoff/fornax_lnk.toml -D flow=build/layout``). The figures
 below are those of that run unless a row names the flow's own report.
+``runs/signoff_full.txt`` holds the report's summary lines.
 
 .. list-table::
    :header-rows: 1
@@ -21,16 +22,16 @@ below are those of that run unless a row names the flow's own report.
      - +10.1 ps
      - flow report after detailed routing
    * - Setup slack at 980 ps, ``func``
-     - SS +97.1 ps, TT +208.0 ps, FF +266.7 ps
+     - SS +82.0 ps, TT +193.8 ps, FF +247.5 ps
      - sign-off, slack
    * - Hold slack, ``func``
-     - SS +31.4 ps, TT +19.9 ps, FF +7.4 ps
+     - SS +9.1 ps, TT +9.7 ps, FF +7.7 ps
      - sign-off, slack
    * - Setup slack, ``shift`` (10 ns)
-     - SS +4,843 ps, TT +4,886 ps, FF +4,909 ps
+     - SS +4,842 ps, TT +4,884 ps, FF +4,908 ps
      - sign-off, slack
    * - Hold slack, ``shift``
-     - SS +31.4 ps, TT +19.9 ps, FF +7.4 ps
+     - SS +9.1 ps, TT +9.7 ps, FF +7.7 ps
      - sign-off, slack
    * - Core skew (own script, registers and SRAM clock pins)
      - SS 46.6 ps, TT 36.9 ps, FF 35.4 ps
@@ -48,7 +49,7 @@ below are those of that run unless a row names the flow's own report.
      - die 231.228 x 154.98 um (35,836 um2), core 229.068 x 152.82 um
      - sign-off figures
    * - Cells
-     - 55,403 after synthesis, 65,437 placed, 9,840 um2 of cells, 52.6%
+     - 55,403 after synthesis, 65,685 placed, 9,847 um2 of cells, 52.6%
        utilization
      - sign-off figures
 
@@ -65,6 +66,10 @@ Failed in that run, and what followed:
   is low from time 0, so from a random start it judged the outputs before
   the reset had acted. The specification allows two cycles. The bench now
   counts the resets as asserted from time 0 (commit 0df7713).
+  Run again with that bench (``--only gatesim``), 22 of 24 items pass.
+  The restart run still fails from the all-ones start alone, on both
+  netlists, with ``HALO_W_MISSING`` reading 20 where the bench expects 12.
+  Its cause is not yet found, and both items stand in ``signoff/pending``.
 * structure. 112 unread inputs: the reserved pixel pins, the pixel pins
   that carry only halo SL3 positions outside every window's SL3 range, and
   the halo track bits that the clone rule does not read. They are now
