@@ -78,7 +78,7 @@ Failed in that run, and what followed:
   the two reset pins had no entries. They are now listed by scheme, and
   ``--only crossings`` passes in both modes.
 * mutants. 25 of 30 caught, against 26; 20 of 20 in control logic. The
-  five survivors are listed in ``tb/pending``. With ``--seed 2`` the bench
+  five survivors are listed in ``signoff/pending``. With ``--seed 2`` the bench
   catches 27 of 30.
 
 Not judged by this run: the idle power target, which the project's own
