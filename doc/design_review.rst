@@ -84,8 +84,8 @@ first full pass), and what that pass did not measure is marked so.
        cycles. The four-state reset simulation (``tests/reset_sim``). The
        idle power script (``scripts/idle_power.tcl`` with
        ``tests/idle_power``) runs one event and then 10,000 idle cycles.
-       It gives 14.65% of full load on the placed netlist without a clock
-       tree (estimate). The routed figure is not yet measured.
+       It gives 10.39% of full load on the routed netlist with its
+       parasitics, and 14.65% on the placed netlist without a clock tree.
    * - DR-06
      - Two slices started 100 cycles apart each queue events while stopped
        and stay 100 cycles apart, so every halo strobe misses its window.
@@ -192,8 +192,8 @@ first full pass), and what that pass did not measure is marked so.
        valid masks), and the idle power check takes its full-load activity
        from that case.
      - ``workload``, and the full-load window of the idle power script.
-       Idle power on the placed netlist is 14.65% (estimate, no clock
-       tree), and on the routed netlist not yet measured. The static IR
+       Idle power is 10.39% on the routed netlist with its parasitics
+       (estimate, typical-only SRAM model). The static IR
        drop of the routed block is 0.63% (estimate).
    * - DR-16
      - Read data and status crossing from the core to the ring were missing

@@ -651,9 +651,10 @@ with back-to-back events, and its idle activity is one event followed by
 10,000 idle cycles. The workload case fills all 3,072 words of the
 dictionary (5,964 valid masks), so its activity stands for full load. The
 figures rest on the typical-only SRAM model and are estimates in any case.
-On the placed netlist, which has no clock tree yet, the idle power is
-14.65% of the full-load standard-cell power. The figure on the routed
-netlist is not yet measured.
+On the routed netlist with its parasitics the idle power is 10.39% of the
+full-load standard-cell power: 38.16 mW of standard cells at full load,
+against 2.42 mW of standard cells and 1.55 mW of SRAM leakage in idle. The
+placed netlist, without a clock tree, gave 14.65%.
 
 Resets
 ------
@@ -812,8 +813,8 @@ The routed figures below come from the first full pass to GDS and sign-off
      - 2.8% (SLVT script, routed)
    * - idle power
      - 15% of standard-cell power at full load or less
-     - 14.65% on the placed netlist without a clock tree (estimate). Routed
-       figure not yet measured.
+     - 10.39% on the routed netlist with its parasitics (estimate,
+       typical-only SRAM model)
    * - static IR drop
      - 3% per rail (21 mV at 0.7 V)
      - 0.63% (4.39 mV) in the full sign-off (estimate)

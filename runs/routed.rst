@@ -81,5 +81,15 @@ Failed in that run, and what followed:
   five survivors are listed in ``signoff/pending``. With ``--seed 2`` the bench
   catches 27 of 30.
 
-Not judged by this run: the idle power target, which the project's own
-script measures (see the README's table).
+The idle power target is the project's own script's: on the routed
+netlist with its parasitics (``make idle-power``, typical corner, all
+3,072 dictionary words loaded, one event then 10,000 idle cycles) it gives
+10.39% of full-load standard-cell power, 38.16 mW of standard cells at
+full load against 2.42 mW of cells and 1.55 mW of SRAM leakage in idle.
+
+.. code-block:: text
+
+   idle_power: full load, standard cells 38.156 mW (SRAMs 34.486 mW beside)
+   idle_power: idle, standard cells 2.416 mW, SRAMs 1.547 mW (leakage 1.547 mW), total 3.963 mW
+   idle_power_pct 10.39
+   idle_power: PASS, limit 15%
