@@ -19,20 +19,30 @@ the west slice's cell 6 (``PHI_CELLS``), and our cell 7 is the east slice's
 cell 1.
 
 The source must offer each event to all slices in the same cycle, because
-the halo exchange relies on the slices running in step. In practice it
-drives ``pix_valid`` to every slice only in a cycle in which every slice's
-``pix_ready`` is high, with the same beat of the event on each.
-``pix_ready`` is a register, so the source knows all of them at the start of
-the cycle. A slice that has taken the first beat of an event stays ready for
-the other two, so these follow in the next cycles for every slice alike.
+the halo exchange relies on the slices running in step. It drives one
+``pix_valid`` and the same beat to every slice, and offers an event's first
+beat only in a cycle that follows a cycle in which every slice's
+``pix_ready`` was high (Fornax-LNK interface specification, Admission). The
+port budgets leave no time for a combinational path from ``pix_ready`` to
+``pix_valid``, so the source registers the AND of all the ``pix_ready``
+signals and answers one cycle later. The admission address allows for that
+cycle, so back-to-back events still leave every 256 cycles. A slice that
+has taken the first beat of an event stays ready for the other two, and the
+source sends them in the following cycles to every slice alike.
+
+For example, with slices W and E, suppose W's ``run`` bit is set at cycle 0
+and E's at cycle 1,000. The source sees W ready from cycle 1 but E only
+after its bit is set, so it offers event 0 first at about cycle 1,002, and
+both slices take it in the same cycles. Without the rule, W would take
+event 0 at once and stay one event ahead of E for good.
 
 While one slice is stopped or in reset its ``pix_ready`` is low, and the
-source holds the stream for the whole chip. A slice that is restarted
-discards up to the next ``pix_last`` (Fornax-LNK interface specification,
-Pixel stream), so it drops the first event that the others take. It takes
-the next event in the same cycle as the others and is in step with them
-from then on, because every sweep starts three cycles after its event's last
-beat, whatever the slice was doing before.
+source holds the stream for the whole chip. A slice that was reset in the
+middle of an event sees the rest of that event with ``pix_last`` too early,
+drops it and counts a framing error. It takes the next event whole, in the
+same cycle as the others, and is in step with them from then on, because
+every sweep starts three cycles after its event's last beat, whatever the
+slice was doing before.
 
 Halo exchange
 -------------
@@ -71,8 +81,8 @@ cycle of latency, and the largest setting of 3 gives 274 cycles, under the
 limit of 280. A chip boundary therefore gets 3 cycles in all, for its link
 stages and the offset between the chips' sources.
 
-A restarted slice needs no extra window. It drops one event, and from the
-next one on it sends in the same cycle as its neighbours.
+A restarted slice needs no extra window. From the first event that it takes
+with the others, it sends in the same cycle as its neighbours.
 
 Halo pin order
 ~~~~~~~~~~~~~~

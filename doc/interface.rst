@@ -165,9 +165,10 @@ ends the event in error, and the next beat is taken as position 0 of a new
 event. A beat at position 2 with ``pix_last`` low also ends the event in
 error, and the loader then discards every beat up to and including the next
 one with ``pix_last`` high. Each such event is dropped and counts one framing
-error. After a core reset the loader also discards beats up to and including
-the first one with ``pix_last`` high, because it cannot know where the source
-stopped. That event is dropped without counting an error.
+error. After a core reset the loader expects a first beat. If the source was
+inside an event when the reset came, the rest of that event (one or two
+beats) arrives with ``pix_last`` too early, so it ends in error and is
+counted, and the next event is taken whole.
 
 Admission
 ---------
@@ -182,10 +183,24 @@ holds:
 * the loader is discarding, and ``run`` is set;
 * ``run`` is set, a pixel buffer is free, no full buffer waits for its
   sweep, and either no sweep runs or the running sweep's address in this
-  cycle is 251 or more.
+  cycle is 250 or more.
 
-So while events arrive back to back, the next event's first beat can be
-taken at the edge that ends address 251 of the running sweep at the
+Once high for a new event, ``pix_ready`` stays high until that event's first
+beat is taken, unless ``run`` is cleared or the core is reset.
+
+All slices of a chip must take every event in the same cycle, because the
+halo exchange pairs their send cycles. The source therefore drives one
+``pix_valid`` and the same beat to every slice, and it may offer an event's
+first beat only in a cycle that follows a cycle in which every slice's
+``pix_ready`` was high. The port budgets leave no time for a combinational
+path from ``pix_ready`` to ``pix_valid``, so the source sees ``pix_ready``
+through a register, and this rule costs it nothing. The other two beats
+follow in any later cycles, since every slice that took the first beat
+stays ready for them. A slice whose ``pix_ready`` is low when a first beat
+is offered (stopped, or in reset) does not take that event.
+
+While events arrive back to back from such a source, the next event's first
+beat is taken at the edge that ends address 251 of the running sweep at the
 earliest, and its last beat at the edge that ends address 253. An early
 source waits at the port.
 
@@ -196,6 +211,13 @@ after address 255 of the running sweep, so back-to-back sweeps follow each
 other without a gap. Because the start does not depend on whether the
 pipeline was idle, slices that take an event in the same cycle sweep it in
 the same cycles, also after one of them was reset or stopped.
+
+A source that answers ``pix_ready`` in the same cycle (a single slice with
+``pix_valid`` already high) can end an event at address 252, and so can a
+registered source whose first beat follows a beat that ended in a framing
+error at address 249. That sweep then starts one cycle late, in the cycle after address 255 of the running
+sweep, so the event takes one more cycle of latency and the running sweep
+is never cut short.
 
 Dictionary and masks
 --------------------
@@ -326,9 +348,11 @@ Output
 The resolved tracks leave on ``trk_data`` with a one-cycle ``trk_valid`` strobe,
 once per accepted event. ``trk_data`` holds its value until the next strobe.
 The latency, from the cycle that takes an event's last beat to the cycle in
-which ``trk_valid`` is high, is ``268 + ceil(PHI_CELLS / 2) + w`` cycles, the
-same for every arrival pattern: 271 to 274 cycles with 6 cells, against the
-limit of 280. The latency table of the plan breaks it down. ``LATENCY_LAST`` and ``LATENCY_MAX``
+which ``trk_valid`` is high, is ``268 + ceil(PHI_CELLS / 2) + w`` cycles for
+every arrival pattern of a source that keeps the admission rule: 271 to 274
+cycles with 6 cells, against the limit of 280. The one late start of a
+same-cycle source (see Admission) adds a cycle, so 275 is the most that any
+source can see. The latency table of the plan breaks it down. ``LATENCY_LAST`` and ``LATENCY_MAX``
 report it.
 
 Configuration ring
@@ -445,7 +469,7 @@ which a later read of the high half returns. Counters wrap, and only a core rese
    * - 0x01
      - ``STATUS``
      - RO
-     - 0x0030
+     - 0x0020
      - bit 0 sweep running, bit 1 clear busy, bit 2 buffer A holds an event,
        bit 3 buffer B holds an event, bit 4 loader discarding, bit 5 idle
    * - 0x02
@@ -522,7 +546,12 @@ A zero word holds two invalid masks. A write of ``CONTROL`` that sets ``run``
 or ``clear`` while a clear is busy, or sets ``clear`` while ``run`` is set or
 the design is not idle, is refused as above, and changes neither bit. A
 write that sets both bits is refused too.
-Clearing ``run`` stops admission. Events already taken are finished and sent.
+Clearing ``run`` stops admission and nothing else. An event whose first beat
+was taken is finished: its other beats are taken, it is swept, and its
+tracks and halo strobes are sent. Until its last masks have left the
+pipeline the design is not idle, so a dictionary access or a clear that
+arrives in that time is refused and counted, and never meets the sweep.
+The host can poll ``STATUS`` bit 5 before it loads the dictionary.
 
 Resets
 ------
@@ -538,8 +567,8 @@ edge of ``clk_ring`` after the pin falls to the second after it rises.
 A core reset alone stops the sweep and any clear, empties both pixel
 buffers, clears the pipeline, counters and registers to their reset values, and drops
 ``pix_ready`` at once and ``trk_valid`` and the halo strobes within two cycles.
-The SRAM contents survive. After release the loader discards up to the next
-``pix_last`` (see the pixel stream) and ``run`` is clear. A ring access meets
+The SRAM contents survive. After release the loader expects a first beat
+(see the pixel stream) and ``run`` is clear. A ring access meets
 the core reset as stated under the configuration ring.
 
 A ring reset alone returns the ring node to idle, drops ``ring_out_valid``

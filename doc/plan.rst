@@ -161,14 +161,21 @@ The send cycle ``S`` thus comes 11 cycles after the cycle that presents
 address 255, and ``trk_valid`` follows ``2 + w`` cycles after ``S``.
 
 The start time follows from admission. ``pix_ready`` admits a new event only
-once the running sweep has reached address 251 (Fornax-LNK interface
-specification, Admission), so the first beat is taken at the end of address
-251 at the earliest and the last beat at the end of address 253. Three
-cycles later is the cycle after address 255, so back-to-back sweeps follow
-each other without a gap, and an early source waits at the port. An event
-that finds the pipeline idle waits the same three cycles. Slices that take
-an event in the same cycle therefore sweep it in the same cycles, also
-after one of them was stopped or reset.
+once the running sweep has reached address 250 (Fornax-LNK interface
+specification, Admission). The source sees every slice's ``pix_ready``
+through a register and offers a first beat only in the cycle after all of
+them were high, so the first beat is taken at the end of address 251 at the
+earliest and the last beat at the end of address 253. Three cycles later is
+the cycle after address 255, so back-to-back sweeps follow each other
+without a gap, and an early source waits at the port. An event that finds
+the pipeline idle waits the same three cycles. Slices that take an event in
+the same cycle therefore sweep it in the same cycles, also after one of them
+was stopped or reset.
+
+A source that answers ``pix_ready`` in the cycle it rises, which only a
+single slice on its own can have, ends an event one cycle earlier, at
+address 252. Its sweep then waits one more cycle for address 255 of the
+running one, so that event's latency is one cycle longer.
 
 The resolver can decide an edge pair only when the neighbour's window has
 closed, ``w`` cycles after its own send cycle, so every step of the window
