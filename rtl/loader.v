@@ -56,12 +56,14 @@ module loader #(
 
     localparam BITS = (PHI_CELLS + 2) * 64;
     localparam PINS = (BITS + 2) / 3;
-    // address 250 in the ending cycle is 251 in the next
-    localparam [7:0] ADMIT_ADDRESS = 8'd250;
+    // address 249 in the ending cycle is 250 in the next
+    localparam [7:0] ADMIT_ADDRESS = 8'd249;
 
     reg              ready;
     reg  [1:0]       position;
     reg              load_buffer;
+    reg              start_waiting;
+    reg              waiting_tag;
 
     reg  [PINS-1:0]  port_data;
     reg              port_write;
@@ -84,6 +86,8 @@ module loader #(
     wire             ready_last;
     wire             ready_more;
     wire             good_beat;
+    wire             start_due;
+    wire             start_clear;
 
     wire [1:0]       release_now;
     wire [2:0]       port_slot;
@@ -109,7 +113,7 @@ module loader #(
     always @(posedge clk) begin
         if (rst) begin
             position <= 2'd0;
-            discarding <= 1'b1;
+            discarding <= 1'b0;
         end else begin
             position <= position_next;
             discarding <= discarding_next;
@@ -144,19 +148,30 @@ module loader #(
     end
 
     // event taken, and its sweep
-    // The sweep's address 0 follows three cycles after the last beat, whatever the pipeline holds.
+    // The sweep's address 0 follows three cycles after the last beat, whatever
+    // the pipeline holds. Only a source that answers pix_ready in the cycle it
+    // rises can end an event before address 253, and its sweep then waits for
+    // address 255 of the running one instead of cutting it short.
+    assign start_due = event_taken | start_waiting;
+    assign start_clear = ~sweep_running | (sweep_address >= 8'd254);
+
     always @(posedge clk) begin
         if (rst) begin
             event_taken <= 1'b0;
             event_taken_tag <= 1'b0;
+            start_waiting <= 1'b0;
+            waiting_tag <= 1'b0;
             sweep_start <= 1'b0;
             sweep_start_tag <= 1'b0;
             sweep_request <= 1'b0;
         end else begin
             event_taken <= complete;
             event_taken_tag <= load_buffer;
-            sweep_start <= event_taken;
-            sweep_start_tag <= event_taken_tag;
+            start_waiting <= start_due & ~start_clear;
+            if (event_taken)
+                waiting_tag <= event_taken_tag;
+            sweep_start <= start_due & start_clear;
+            sweep_start_tag <= event_taken ? event_taken_tag : waiting_tag;
             sweep_request <= complete | (sweep_request & ~sweep_start);
         end
     end
