@@ -157,26 +157,40 @@ module fornax_lnk_tb;
   wire [15:0] return_data  = two_nodes ? node_out_data : ring_out_data;
   wire        return_valid = two_nodes ? node_out_valid : ring_out_valid;
 
-  // west neighbour's admission and sweep timing
+  // Neighbour slices on the same pixel source. A joined neighbour counts in the source's
+  // all-ready rule and sends its halo strobes from its own sweeps.
   logic neighbour_rst_n = 1'b0;
   logic neighbour_run = 1'b0;
-  logic gate_neighbour = 1'b0;
+  logic neighbours_joined = 1'b0;
   wire  west_ready;
   wire  west_sweep_start;
   wire  west_discarding;
-  logic source_valid = 1'b0;
+  wire  east_ready;
+  wire  east_sweep_start;
+  wire  east_discarding;
 
-  assign pix_valid = source_valid & (!gate_neighbour | west_ready);
+  assign pix_valid = source_valid;
 
   neighbour_slice u_west (
     .clk         (clk_core),
     .rst_n       (neighbour_rst_n),
     .run         (neighbour_run),
-    .beat_taken  (pix_valid & pix_ready),
+    .beat_taken  (pix_valid & west_ready),
     .beat_last   (pix_last),
     .ready       (west_ready),
     .sweep_start (west_sweep_start),
     .discarding  (west_discarding)
+  );
+
+  neighbour_slice u_east (
+    .clk         (clk_core),
+    .rst_n       (neighbour_rst_n),
+    .run         (neighbour_run),
+    .beat_taken  (pix_valid & east_ready),
+    .beat_last   (pix_last),
+    .ready       (east_ready),
+    .sweep_start (east_sweep_start),
+    .discarding  (east_discarding)
   );
 
   // the admission rule of the specification, followed beat by beat, for the design's own pix_ready
@@ -231,6 +245,12 @@ module fornax_lnk_tb;
   int           source_head = 0;
   int           source_tail = 0;
   longint       last_taken_cycle = -10;
+  logic         source_valid = 1'b0;
+
+  // The source offers a first beat only in the cycle after one in which every slice was ready,
+  // as a source that sees pix_ready through a register does. A same-cycle source offers it as
+  // soon as it has it, so pix_valid is already high when pix_ready rises.
+  bit           same_cycle_source = 0;
 
   function automatic logic [255:0] beat_of(input int index, input int beat);
     logic [255:0] pins;
@@ -258,14 +278,14 @@ module fornax_lnk_tb;
     source_tail++;
   endfunction
 
-  // lasts: pix_last of beats 0, 1 and 2
+  // lasts: pix_last of beats 0, 1 and 2; beats: how many of them the source sends
   function automatic void push_event(input int index, input longint at = 0, input int gap = 0,
-                                     input logic [2:0] lasts = 3'b100);
-    for (int beat = 0; beat < 3; beat++)
+                                     input logic [2:0] lasts = 3'b100, input int beats = 3);
+    for (int beat = 0; beat < beats; beat++)
       push_beat(beat_of(index, beat), lasts[beat], index, beat, beat == 0 ? at : 0, beat == 0 ? 0 : gap);
   endfunction
 
-  // a lone beat with pix_last, which ends the discard after a core reset
+  // a lone beat with pix_last, a framing error on its own
   function automatic void push_lone_last(input longint at = 0);
     push_beat({8{$urandom}}, 1'b1, -1, 0, at, 0);
   endfunction
@@ -277,12 +297,13 @@ module fornax_lnk_tb;
   // loader model and event bookkeeping
 
   int     loader_position = 0;
-  bit     loader_discarding = 1;
+  bit     loader_discarding = 0;
   int     loader_index [0:2];
   int     loader_beat  [0:2];
   int     sequence_count = 0;
   int     sequence_case       [0:MAX_SEQUENCE-1];
   longint sequence_last_cycle [0:MAX_SEQUENCE-1];
+  longint sequence_start_cycle [0:MAX_SEQUENCE-1];
   longint sequence_send_cycle [0:MAX_SEQUENCE-1];
   longint sequence_out_cycle  [0:MAX_SEQUENCE-1];
   int     sequence_latency    [0:MAX_SEQUENCE-1];
@@ -315,7 +336,10 @@ module fornax_lnk_tb;
   bit     west_extra  [0:MAX_SEQUENCE-1];
   bit     east_extra  [0:MAX_SEQUENCE-1];
   int     serial_window [0:MAX_SEQUENCE-1];
-  bit     west_modelled = 0;
+
+  // sweeps as the specification places them
+  longint last_address_cycle = -1000;
+  int     late_starts = 0;
 
   function automatic bit present_in(input bit sent, input int offset, input int width);
     return sent && offset <= width && offset >= -width;
@@ -467,6 +491,12 @@ module fornax_lnk_tb;
     sequence_case[serial]       = index;
     serial_window[serial]       = window;
     sequence_last_cycle[serial] = cycle;
+    sequence_start_cycle[serial] = cycle + SWEEP_DELAY;
+    if (sequence_start_cycle[serial] <= last_address_cycle) begin
+      sequence_start_cycle[serial] = last_address_cycle + 1;
+      late_starts++;
+    end
+    last_address_cycle = sequence_start_cycle[serial] + 255;
     sequence_send_cycle[serial] = -1;
     sequence_out_cycle[serial]  = -1;
     track_queue.push_back(serial);
@@ -477,16 +507,16 @@ module fornax_lnk_tb;
     if (index >= 0) begin
       choose_offsets(serial, 0, halo_line[index][49], west_sent[serial], west_offset[serial], west_extra[serial]);
       choose_offsets(serial, 1, halo_line[index][24], east_sent[serial], east_offset[serial], east_extra[serial]);
-      // strobes ahead of the own send cycle, which comes at a fixed time after the last beat
-      if (west_sent[serial] && west_offset[serial] < 0 && !west_modelled) begin
-        schedule(0, cycle + SWEEP_DELAY + SEND_DELAY + west_offset[serial], west_track(serial));
+      // strobes ahead of the own send cycle, which comes at a fixed time after the sweep's start
+      if (west_sent[serial] && west_offset[serial] < 0 && !neighbours_joined) begin
+        schedule(0, sequence_start_cycle[serial] + SEND_DELAY + west_offset[serial], west_track(serial));
         if (west_extra[serial])
-          schedule(0, cycle + SWEEP_DELAY + SEND_DELAY + west_offset[serial] + 1, ~west_track(serial));
+          schedule(0, sequence_start_cycle[serial] + SEND_DELAY + west_offset[serial] + 1, ~west_track(serial));
       end
-      if (east_sent[serial] && east_offset[serial] < 0) begin
-        schedule(1, cycle + SWEEP_DELAY + SEND_DELAY + east_offset[serial], east_track(serial));
+      if (east_sent[serial] && east_offset[serial] < 0 && !neighbours_joined) begin
+        schedule(1, sequence_start_cycle[serial] + SEND_DELAY + east_offset[serial], east_track(serial));
         if (east_extra[serial])
-          schedule(1, cycle + SWEEP_DELAY + SEND_DELAY + east_offset[serial] + 1, ~east_track(serial));
+          schedule(1, sequence_start_cycle[serial] + SEND_DELAY + east_offset[serial] + 1, ~east_track(serial));
       end
     end else begin
       west_sent[serial] = 0;
@@ -537,8 +567,8 @@ module fornax_lnk_tb;
     if (halo_queue.size() > 0) begin
       serial = halo_queue[0];
       if (sequence_case[serial] >= 0) begin
-        west_on    = west_sent[serial] && west_offset[serial] == 0 && !west_modelled;
-        east_on    = east_sent[serial] && east_offset[serial] == 0;
+        west_on    = west_sent[serial] && west_offset[serial] == 0 && !neighbours_joined;
+        east_on    = east_sent[serial] && east_offset[serial] == 0 && !neighbours_joined;
         west_value = west_track(serial);
         east_value = east_track(serial);
       end
@@ -555,8 +585,28 @@ module fornax_lnk_tb;
   logic [23:0] east_previous;
   bit     previous_known = 0;
   logic   trk_valid_previous = 0;
+  bit     ready_held = 0;
+
+  // sweeps of the joined neighbours, counted from the first event after they joined
+  int     joined_serial = 0;
   int     west_sweeps = 0;
-  longint west_sweep_cycle [0:MAX_SEQUENCE-1];
+  int     east_sweeps = 0;
+
+  function automatic void neighbour_sweep(input int side, input int count);
+    int serial;
+    string name;
+    name = side == 0 ? "west" : "east";
+    if (joined_serial + count >= sequence_count) begin
+      fail($sformatf("the %s neighbour started a sweep of an event that we did not take", name));
+      return;
+    end
+    serial = (joined_serial + count) % MAX_SEQUENCE;
+    if (sequence_start_cycle[serial] != cycle)
+      fail($sformatf("the %s neighbour started the sweep of event %0d in cycle %0d, ours starts in cycle %0d",
+                     name, joined_serial + count, cycle, sequence_start_cycle[serial]));
+    if (sequence_case[serial] >= 0 && halo_line[sequence_case[serial]][side == 0 ? 49 : 24])
+      schedule(side, cycle + SEND_DELAY, side == 0 ? west_track(serial) : east_track(serial));
+  endfunction
 
   real last_core_edge = 0.0;
 
@@ -565,6 +615,8 @@ module fornax_lnk_tb;
     int serial;
     int index;
     int latency;
+    int late;
+    bit all_ready;
     bit grace;
     bit taken;
     bit strobe;
@@ -585,6 +637,17 @@ module fornax_lnk_tb;
     if (rst_core_n && !run_changing && cycle > release_cycle + 3 && cycle > run_changed_cycle + 1
         && pix_ready !== reference_ready)
       fail($sformatf("pix_ready is %b, the admission rule gives %b", pix_ready, reference_ready));
+
+    // once high for a new event, pix_ready stays high until a first beat is taken
+    if (rst_core_n && ready_held && pix_ready !== 1'b1 && run_set && !run_changing && cycle > release_cycle + 3)
+      fail("pix_ready fell before the new event's first beat was taken, with run set and no reset");
+    ready_held = rst_core_n && pix_ready === 1'b1 && !taken && loader_position == 0 && !loader_discarding;
+
+    // slices on one source take every beat in the same cycle
+    if (neighbours_joined && rst_core_n && pix_valid && (west_ready !== pix_ready || east_ready !== pix_ready))
+      fail($sformatf("a beat offered to all slices: pix_ready %b, west neighbour %b, east neighbour %b",
+                     pix_ready, west_ready, east_ready));
+
     if (taken) begin
       slot = source_head % SOURCE_DEPTH;
       if (pix_last !== source_last[slot])
@@ -615,9 +678,10 @@ module fornax_lnk_tb;
         if (index >= 0 && trk_data !== expected[index][TRACK_BITS-1:0])
           fail($sformatf("event %0d of %s: trk_data %h, expected %h", index, case_name,
                          trk_data, expected[index][TRACK_BITS-1:0]));
-        if (latency > LATENCY_LIMIT || latency != LATENCY_BASE + serial_window[serial])
+        late = int'(sequence_start_cycle[serial] - sequence_last_cycle[serial]) - SWEEP_DELAY;
+        if (latency > LATENCY_LIMIT || latency != LATENCY_BASE + serial_window[serial] + late)
           fail($sformatf("event %0d: latency %0d cycles, expected %0d", index, latency,
-                         LATENCY_BASE + serial_window[serial]));
+                         LATENCY_BASE + serial_window[serial] + late));
         expect_events++;
         last_latency = latency;
         if (latency > max_latency)
@@ -646,10 +710,11 @@ module fornax_lnk_tb;
           if (halo_e_out_data !== expected[index][TRACK_BITS+47:TRACK_BITS+24])
             fail($sformatf("event %0d of %s: halo_e_out_data %h, expected %h", index, case_name,
                            halo_e_out_data, expected[index][TRACK_BITS+47:TRACK_BITS+24]));
-          if (cycle - sequence_last_cycle[serial] != SWEEP_DELAY + SEND_DELAY)
+          if (cycle != sequence_start_cycle[serial] + SEND_DELAY)
             fail($sformatf("event %0d: halo send %0d cycles after the last beat, expected %0d",
-                           index, cycle - sequence_last_cycle[serial], SWEEP_DELAY + SEND_DELAY));
-          if (!west_modelled) begin
+                           index, cycle - sequence_last_cycle[serial],
+                           sequence_start_cycle[serial] + SEND_DELAY - sequence_last_cycle[serial]));
+          if (!neighbours_joined) begin
             if (west_sent[serial] && west_offset[serial] > 0)
               schedule(0, cycle + west_offset[serial], west_track(serial));
             if (west_sent[serial] && west_extra[serial] && west_offset[serial] >= 0)
@@ -659,12 +724,16 @@ module fornax_lnk_tb;
           end else if (!halo_line[index][49]) begin
             expect_w_missing++;
           end
-          if (east_sent[serial] && east_offset[serial] > 0)
-            schedule(1, cycle + east_offset[serial], east_track(serial));
-          if (east_sent[serial] && east_extra[serial] && east_offset[serial] >= 0)
-            schedule(1, cycle + east_offset[serial] + 1, ~east_track(serial));
-          if (!present_in(east_sent[serial], east_offset[serial], serial_window[serial]))
+          if (!neighbours_joined) begin
+            if (east_sent[serial] && east_offset[serial] > 0)
+              schedule(1, cycle + east_offset[serial], east_track(serial));
+            if (east_sent[serial] && east_extra[serial] && east_offset[serial] >= 0)
+              schedule(1, cycle + east_offset[serial] + 1, ~east_track(serial));
+            if (!present_in(east_sent[serial], east_offset[serial], serial_window[serial]))
+              expect_e_missing++;
+          end else if (!halo_line[index][24]) begin
             expect_e_missing++;
+          end
         end
       end
     end
@@ -677,22 +746,21 @@ module fornax_lnk_tb;
 
     // an event's window is the one set when its sweep presents address 255
     foreach (track_queue[q]) begin
-      if (cycle == sequence_last_cycle[track_queue[q]] + SWEEP_DELAY + 255) begin
+      if (cycle == sequence_start_cycle[track_queue[q]] + 255) begin
         if (window_changing)
           fail("bench: HALO_WINDOW written while an event reached address 255");
         serial_window[track_queue[q]] = window;
       end
     end
 
-    // west neighbour's own sweeps, for the modelled strobes
-    if (west_sweep_start) begin
-      if (west_modelled && west_sweeps < sequence_count) begin
-        serial = west_sweeps % MAX_SEQUENCE;
-        if (sequence_case[serial] >= 0 && halo_line[sequence_case[serial]][49])
-          schedule(0, cycle + SEND_DELAY, west_track(serial));
-      end
-      west_sweep_cycle[west_sweeps % MAX_SEQUENCE] = cycle;
+    // joined neighbours' own sweeps
+    if (neighbours_joined && west_sweep_start) begin
+      neighbour_sweep(0, west_sweeps);
       west_sweeps++;
+    end
+    if (neighbours_joined && east_sweep_start) begin
+      neighbour_sweep(1, east_sweeps);
+      east_sweeps++;
     end
 
     // strobes already sent
@@ -719,8 +787,10 @@ module fornax_lnk_tb;
 
     // next beat offered
     slot = source_head % SOURCE_DEPTH;
+    all_ready = pix_ready === 1'b1 && (!neighbours_joined || (west_ready === 1'b1 && east_ready === 1'b1));
     if (source_head != source_tail && cycle + 1 >= source_time[slot]
-        && cycle + 1 > last_taken_cycle + source_gap[slot]) begin
+        && cycle + 1 > last_taken_cycle + source_gap[slot]
+        && (source_beat[slot] != 0 || all_ready || same_cycle_source)) begin
       source_valid <= 1'b1;
       pix_data     <= source_data[slot];
       pix_last     <= source_last[slot];
@@ -740,7 +810,9 @@ module fornax_lnk_tb;
     track_queue.delete();
     halo_queue.delete();
     loader_position   = 0;
-    loader_discarding = 1;
+    loader_discarding = 0;
+    ready_held        = 0;
+    last_address_cycle = -1000;
     expect_events     = 0;
     expect_framing    = 0;
     expect_refused    = 0;
@@ -1373,7 +1445,6 @@ module fornax_lnk_tb;
       rst_ring_n = 1'b1;
       node_rst_n = 1'b1;
       wait_ring(3);
-      push_lone_last();
     endtask
 
     static task automatic core_reset(input real width);
@@ -1457,6 +1528,8 @@ module fornax_lnk_tb;
       start_run();
       load_dictionary(1, "workload dictionary");
       halo_style = LOCKSTEP;
+      join_neighbours();
+      neighbour_run = 1;
       for (int i = 0; i < event_count; i++)
         push_event(i);
       $display("FIGURE sustained_start_ns %0d", longint'($realtime));
@@ -1473,6 +1546,12 @@ module fornax_lnk_tb;
         end
       join
       $display("FIGURE sustained_end_ns %0d", longint'($realtime));
+      at_negedge();
+      neighbour_run = 0;
+      neighbours_joined = 0;
+      if (west_sweeps != event_count || east_sweeps != event_count)
+        fail($sformatf("workload: the neighbours swept %0d and %0d events, %0d were sent", west_sweeps, east_sweeps,
+                       event_count));
 
       total = event_count;
       if (sequence_count != total) begin
@@ -1490,6 +1569,8 @@ module fornax_lnk_tb;
         last  = sequence_out_cycle[total - 1];
         $display("FIGURE cycles_per_event %0d", (last - first) / (total - 1));
         $display("FIGURE latency_cycles %0d", worst_latency);
+        if (late_starts != 0)
+          fail($sformatf("workload: %0d sweeps started late with a registered source", late_starts));
         info($sformatf("workload: first event %0d cycles, later events %0d cycles", sequence_latency[0],
                        sequence_latency[total - 1]));
       end
@@ -1555,12 +1636,25 @@ module fornax_lnk_tb;
       set_run(1, {what, ": restart"});
     endtask
 
+    // the last event taken was the given one, with the given framing errors since the reset
+    static task automatic expect_taken(input int index, input int framing, input string what);
+      if (sequence_count == 0 || sequence_case[(sequence_count - 1) % MAX_SEQUENCE] != index)
+        fail($sformatf("%s: event %0d was not taken whole", what, index));
+      if (expect_framing != framing)
+        fail($sformatf("bench: %s: the loader model counts %0d framing errors, not %0d", what, expect_framing,
+                       framing));
+      check_counter(FRAMING_ERRORS, framing, {what, ", FRAMING_ERRORS"});
+    endtask
+
     static task automatic reset_after_beats(input int index, input int beats, input string what);
       int target;
+      // the later beats wait 30 cycles, so that the reset comes before the next one is taken
       target = source_tail + beats;
-      push_event(index);
+      push_event(index, 0, 30);
       while (source_head < target)
         @(posedge clk_core);
+      if (source_head != target)
+        fail($sformatf("bench: %s: %0d beats taken before the reset", what, source_head + beats - target));
       reset_and_resume(what);
     endtask
 
@@ -1575,7 +1669,12 @@ module fornax_lnk_tb;
       send_one(0);
       send_one(1);
 
-      // between events: an event is offered during the reset and is discarded after it
+      // a reset with the source idle: the first event after it is taken whole
+      reset_and_resume("reset with the source idle");
+      send_one(0);
+      expect_taken(0, 0, "first event after a reset with the source idle");
+
+      // an event queued during the reset waits for run, then is taken whole
       fork
         core_reset(20.0);
         begin
@@ -1588,17 +1687,27 @@ module fornax_lnk_tb;
       if (source_pending() != 3)
         fail("a beat was taken while run was clear after a core reset");
       set_run(1, "reset between events: restart");
-      wait_drained("discarded event 2");
+      wait_drained("event 2 after the reset");
+      expect_taken(2, 0, "event queued during a reset");
       send_one(3);
 
-      // with one, two and three beats taken
+      // With one or two beats taken, the rest of the event ends early and counts one framing
+      // error, and the next event is taken whole. With all three taken nothing is left over.
       reset_after_beats(4, 1, "reset after beat 0");
       send_one(5);
+      expect_taken(5, 1, "event after the tail of a reset after beat 0");
       reset_after_beats(6, 2, "reset after beat 1");
       send_one(7);
+      expect_taken(7, 1, "event after the tail of a reset after beat 1");
       reset_after_beats(8, 3, "reset after beat 2");
       push_event(9);
       send_one(10);
+      expect_taken(10, 0, "events after a reset after beat 2");
+
+      // an event that ends on its second beat drops only itself
+      push_event(16, 0, 0, 3'b010, 2);
+      send_one(17);
+      expect_taken(17, 1, "event after one that ended on its second beat");
 
       // in the sweep, and just before and at the output
       for (int k = 0; k < 3; k++) begin
@@ -1689,7 +1798,7 @@ module fornax_lnk_tb;
       audit("halo end");
     endtask
 
-    // restart: run set under pix_valid, a neighbour restarted 30 cycles apart
+    // restart: a same-cycle source, then slices whose run bits are set 1,000 cycles apart
     static task automatic hold_offered(input string what);
       int head;
       head = source_head;
@@ -1698,77 +1807,124 @@ module fornax_lnk_tb;
         fail($sformatf("%s: a beat was taken while stopped", what));
     endtask
 
+    // events first to first + count - 1, offered back to back: 256 cycles apart, and every sweep
+    // after the first started late by the given number of cycles
+    static task automatic check_train(input int first, input int count, input int late, input string what);
+      int serial;
+      int previous;
+      int start_late;
+      if (sequence_count - first != count) begin
+        fail($sformatf("%s: %0d events taken, %0d offered", what, sequence_count - first, count));
+        return;
+      end
+      for (int s = first; s < first + count; s++) begin
+        serial = s % MAX_SEQUENCE;
+        start_late = int'(sequence_start_cycle[serial] - sequence_last_cycle[serial]) - SWEEP_DELAY;
+        if (start_late != (s == first ? 0 : late))
+          fail($sformatf("%s: event %0d took its last beat %0d cycles before its sweep", what, s - first,
+                         sequence_start_cycle[serial] - sequence_last_cycle[serial]));
+        if (sequence_latency[serial] != LATENCY_BASE + serial_window[serial] + start_late)
+          fail($sformatf("%s: event %0d latency %0d", what, s - first, sequence_latency[serial]));
+        if (s > first) begin
+          previous = (s - 1) % MAX_SEQUENCE;
+          if (sequence_out_cycle[serial] - sequence_out_cycle[previous] != EVENT_PERIOD)
+            fail($sformatf("%s: events %0d and %0d sent %0d cycles apart", what, s - first - 1, s - first,
+                           sequence_out_cycle[serial] - sequence_out_cycle[previous]));
+        end
+      end
+      info($sformatf("%s: %0d events, %0d cycles apart, latency %0d for the first and %0d for the last", what,
+                     count, (sequence_out_cycle[(first + count - 1) % MAX_SEQUENCE]
+                             - sequence_out_cycle[first % MAX_SEQUENCE]) / (count - 1),
+                     sequence_latency[first % MAX_SEQUENCE], sequence_latency[(first + count - 1) % MAX_SEQUENCE]));
+    endtask
+
+    // both neighbour models, fresh from a reset, on the same source as the design
+    static task automatic join_neighbours();
+      at_negedge();
+      neighbour_run = 0;
+      neighbour_rst_n = 1'b0;
+      wait_core(3);
+      at_negedge();
+      neighbour_rst_n = 1'b1;
+      neighbours_joined = 1;
+      joined_serial = sequence_count;
+      west_sweeps = 0;
+      east_sweeps = 0;
+    endtask
+
     static task automatic run_restart();
-      longint sent;
-      longint started;
-      int     effect;
+      int both [$];
+      int first;
+      int head;
       load_case("basic");
       start_run();
       load_dictionary(0, "restart dictionary");
       halo_style = LOCKSTEP;
-      at_negedge();
-      neighbour_run = 1;
 
-      // pix_valid is high before run is set
+      // A same-cycle source holds pix_valid high before run is set. Each later event is taken from
+      // address 250 of the running sweep, so its sweep starts one cycle late.
+      same_cycle_source = 1;
+      first = sequence_count;
       for (int i = 0; i < 8; i++)
         push_event(i);
       hold_offered("before the first run");
       set_run(1, "run under pix_valid");
-      wait_drained("first run");
-      info($sformatf("restart: first event latency %0d", sequence_latency[0]));
-
-      // both stop, the design restarts first and the neighbour 30 cycles later
+      wait_drained("same-cycle source");
+      same_cycle_source = 0;
+      check_train(first, 8, 1, "same-cycle source");
       set_run(0, "stop");
-      at_negedge();
-      neighbour_run  = 0;
-      gate_neighbour = 1;
-      west_modelled  = 1;
-      for (int i = 8; i < 16; i++)
-        push_event(i);
-      hold_offered("both stopped");
-      sent = cycle;
-      fork
-        set_run(1, "design restart");
-        begin
-          // pix_ready rises as soon as the design's run bit is set
-          while (!pix_ready)
-            @(posedge clk_core);
-          effect = int'(cycle - sent);
-          wait_core(30);
-          at_negedge();
-          neighbour_run = 1;
-        end
-      join
-      wait_drained("design first");
 
-      // the neighbour restarts first
+      // Both neighbours run from our core reset, and our run bit is set 1,000 cycles later. Only
+      // events with both neighbour tracks are sent, so that no strobe is missing.
+      for (int i = 0; i < event_count; i++)
+        if (halo_line[i][49] && halo_line[i][24])
+          both.push_back(i);
+      if (both.size() == 0) begin
+        fail("bench: no event of the case has both neighbour tracks");
+        return;
+      end
+      core_reset(20.0);
+      join_neighbours();
+      neighbour_run = 1;
+      first = sequence_count;
+      for (int k = 0; k < 8; k++)
+        push_event(both[k % both.size()]);
+      head = source_head;
+      wait_core(1000);
+      if (source_head != head)
+        fail("neighbours first: a beat was taken before our run bit was set");
+      set_run(1, "our run bit 1,000 cycles after the neighbours'");
+      wait_drained("neighbours first");
+      check_train(first, 8, 0, "neighbours first");
+      check_counter(HALO_W_MISSING, 0, "neighbours first, HALO_W_MISSING");
+      check_counter(HALO_E_MISSING, 0, "neighbours first, HALO_E_MISSING");
+
+      // the other way round
       set_run(0, "stop again");
       at_negedge();
       neighbour_run = 0;
-      for (int i = 16; i < 24; i++)
-        push_event(i);
-      hold_offered("both stopped again");
-      sent = cycle;
-      fork
-        set_run(1, "design restart after the neighbour");
-        begin
-          // the run bit took effect this many cycles after the write was started, last time
-          wait_core(effect > 30 ? effect - 30 : 0);
-          at_negedge();
-          neighbour_run = 1;
-          started = cycle;
-        end
-        begin
-          while (!pix_ready)
-            @(posedge clk_core);
-          effect = int'(cycle - sent);
-        end
-      join
-      info($sformatf("restart: the design started %0d cycles after the neighbour", sent + effect - started));
-      wait_drained("neighbour first");
-      if (sequence_count != 24)
-        fail($sformatf("restart: %0d events taken, 24 offered", sequence_count));
+      wait_core(10);
+      set_run(1, "our run bit first");
+      first = sequence_count;
+      for (int k = 0; k < 8; k++)
+        push_event(both[(k + 3) % both.size()]);
+      head = source_head;
+      wait_core(1000);
+      if (source_head != head)
+        fail("our run bit first: a beat was taken before the neighbours ran");
+      at_negedge();
+      neighbour_run = 1;
+      wait_drained("our run bit first");
+      check_train(first, 8, 0, "our run bit first");
+      check_counter(HALO_W_MISSING, 0, "our run bit first, HALO_W_MISSING");
+      check_counter(HALO_E_MISSING, 0, "our run bit first, HALO_E_MISSING");
+      if (west_sweeps != 16 || east_sweeps != 16)
+        fail($sformatf("the neighbours swept %0d and %0d events, 16 were sent", west_sweeps, east_sweeps));
+
       set_run(0, "restart stop");
+      at_negedge();
+      neighbour_run = 0;
+      neighbours_joined = 0;
       check_quiet_status("restart end");
       audit("restart end");
     endtask
@@ -2196,6 +2352,121 @@ module fornax_lnk_tb;
         expect_refused++;
     endtask
 
+    // cycles from the start of a CONTROL write that sets run to the rise of pix_ready, when idle
+    static task automatic timed_run_set(input string what, output int delay);
+      longint sent;
+      sent = cycle;
+      delay = -1;
+      fork
+        set_run(1, what);
+        begin
+          while (pix_ready !== 1'b1)
+            @(posedge clk_core);
+          delay = int'(cycle - sent);
+        end
+      join
+    endtask
+
+    // Run cleared early in a sweep: the event is still swept and sent. Dictionary accesses and a
+    // clear that arrive before the design is idle are refused, and STATUS shows the drain. A ring
+    // access takes about 60 core cycles, so the three accesses fill the sweep, and the STATUS reads
+    // while it runs need a sweep of their own.
+    static task automatic stop_in_sweep(input int index, input int address, input bit accesses);
+      int          delay;
+      int          taken;
+      int          serial;
+      int          polls;
+      longint      start;
+      longint      sent;
+      logic [15:0] status;
+      bit          idle_seen;
+      bit          sweep_ended;
+      timed_run_set("run for a sweep that is stopped", delay);
+      taken = sequence_count;
+      push_event(index);
+      while (sequence_count == taken)
+        @(posedge clk_core);
+      serial = taken % MAX_SEQUENCE;
+      start = sequence_start_cycle[serial];
+      while (cycle < start + address - delay)
+        @(posedge clk_core);
+      set_run(0, $sformatf("run cleared at about address %0d", address));
+      info($sformatf("run cleared in a sweep at about address %0d, answered at address %0d", address,
+                     cycle - start));
+
+      if (accesses) begin
+        expect_word_refused(1, "dictionary write while a stopped sweep drains");
+        expect_word_refused(0, "dictionary read while a stopped sweep drains");
+        write_reg(CONTROL, 16'h0002, 1, "clear while a stopped sweep drains");
+        if (cycle >= start + 255)
+          fail($sformatf("bench: the refused accesses were answered at address %0d, after the sweep",
+                         cycle - start));
+      end
+
+      // STATUS until idle: bit 0 high until address 255, bit 5 low until idle, and neither comes back
+      idle_seen = 0;
+      sweep_ended = 0;
+      polls = 0;
+      do begin
+        sent = cycle;
+        read_reg(STATUS, status, 0, "STATUS while a stopped sweep drains");
+        if (cycle <= start + 255 && (!status[SWEEP_RUNNING] || status[IDLE]))
+          fail($sformatf("STATUS %h read at sweep address %0d", status, cycle - start));
+        if (sent > start + 256 && status[SWEEP_RUNNING])
+          fail($sformatf("STATUS %h read from %0d cycles after the sweep's address 255", status,
+                         sent - start - 255));
+        if (sequence_out_cycle[serial] >= 0 && sent > sequence_out_cycle[serial] && !status[IDLE])
+          fail($sformatf("STATUS %h read after the tracks were sent", status));
+        if ((idle_seen && !status[IDLE]) || (sweep_ended && status[SWEEP_RUNNING]))
+          fail($sformatf("STATUS %h after the sweep had ended or the design was idle", status));
+        if (status[IDLE] && (status[SWEEP_RUNNING] || status[BUFFER_A] || status[BUFFER_B]))
+          fail($sformatf("STATUS %h: idle with a sweep or a full buffer", status));
+        idle_seen = status[IDLE];
+        sweep_ended = !status[SWEEP_RUNNING];
+        polls++;
+      end while (!idle_seen && polls < 30);
+      if (!idle_seen)
+        fail("a stopped sweep never became idle");
+      wait_drained("stopped sweep");
+      if (sequence_count != taken + 1 || sequence_out_cycle[serial] < 0)
+        fail("run cleared in a sweep: the event was not sent");
+      info($sformatf("run cleared in a sweep: %0d STATUS reads, the last at %0d cycles after address 255", polls,
+                     sent - start - 255));
+
+      // the refused accesses changed nothing
+      check_reg(CONTROL, 16'h0, 16'hffff, "CONTROL after a clear refused in a drain");
+      check_reg(DICT_ADDRESS, 16'(dict_pointer), 16'hffff, "DICT_ADDRESS after accesses refused in a drain");
+      check_word(dict_pointer, shadow[dict_pointer], "word after accesses refused in a drain");
+    endtask
+
+    // Run cleared after the first beat: the other two beats are taken 400 cycles apart and the event
+    // is finished. The design is not idle while the event is part-way in.
+    static task automatic stop_after_first_beat(input int index);
+      int          taken;
+      int          head;
+      logic [15:0] status;
+      set_run(1, "run for an event stopped after its first beat");
+      taken = sequence_count;
+      head = source_head;
+      push_event(index, 0, 400);
+      while (source_head == head)
+        @(posedge clk_core);
+      set_run(0, "run cleared after the first beat");
+      if (pix_ready !== 1'b1)
+        fail("pix_ready low with one beat of an event taken and run clear");
+      read_reg(STATUS, status, 0, "STATUS with one beat taken and run clear");
+      if (status[IDLE] || status[BUFFER_A] || status[BUFFER_B])
+        fail($sformatf("STATUS %h with one beat of an event taken", status));
+      expect_word_refused(1, "dictionary write with one beat of an event taken");
+      if (source_head != head + 1)
+        fail("bench: the ring was too slow to clear run between the beats");
+      wait_drained("event stopped after its first beat");
+      if (sequence_count != taken + 1 || sequence_case[taken % MAX_SEQUENCE] != index)
+        fail("run cleared after the first beat: the event was not finished");
+      check_quiet_status("after an event stopped after its first beat");
+      check_word(dict_pointer, shadow[dict_pointer], "word after a write refused between beats");
+    endtask
+
     static task automatic run_registers();
       logic [63:0] value;
       logic [15:0] read_value;
@@ -2392,6 +2663,12 @@ module fornax_lnk_tb;
       check_reg(DICT_ADDRESS, 16'(dict_line[5][75:64] + 1), 16'hffff, "DICT_ADDRESS after that word");
       check_word(12'hafe, shadow[12'hafe], "read once idle");
 
+      // run cleared in a sweep and after a first beat
+      stop_in_sweep(2, 10, 0);
+      stop_in_sweep(4, 10, 1);
+      stop_in_sweep(5, 170, 0);
+      stop_after_first_beat(3);
+
       // counters
       halo_style = REACTIVE;
       set_run(1, "counters");
@@ -2556,6 +2833,65 @@ module fornax_lnk_tb;
                                                                              : "done after the reset")));
     endtask
 
+    // A core reset of 8 ns stepped over a DICT_ADDRESS read, its edge in the middle of a core cycle.
+    // outcome: 0 refused, 1 done before the reset, 2 done after it, -1 wrong
+    static task automatic reset_meets_read(input real edge_at, input int step, input int trial, output int outcome,
+                                           output longint reset_ring_cycle, output longint answer_cycle);
+      logic [15:0] target;
+      logic [15:0] header;
+      logic [15:0] reply;
+      logic [63:0] value;
+      bit          got;
+      real         edge_time;
+      real         reset_at;
+      string       what;
+      target = 16'h0100 + 16'(trial % 256);
+      what = $sformatf("core reset %0d core cycles into a DICT_ADDRESS read", step);
+      write_reg(DICT_ADDRESS, target, 0, what);
+      header = header_of(0, 0, 0, 0, 0, DICT_ADDRESS);
+      outcome = -1;
+      answer_cycle = -1;
+
+      @(posedge clk_ring);
+      edge_time = $realtime + edge_at;
+      edge_time = last_core_edge + ($floor((edge_time - last_core_edge) / core_period) + 0.5) * core_period;
+      reset_at = edge_time - $realtime;
+      fork
+        begin
+          ring_put(header, {$urandom, $urandom});
+          ring_wait_packet(600, got);
+        end
+        begin
+          #(reset_at);
+          rst_core_n = 1'b0;
+          reset_ring_cycle = ring_cycle;
+          #(8.0);
+          rst_core_n = 1'b1;
+        end
+      join
+      wait_core(40);
+      if (!got) begin
+        fail($sformatf("%s: no response", what));
+        return;
+      end
+      reply = rx_header.pop_front();
+      value = rx_data.pop_front();
+      answer_cycle = rx_cycle.pop_front();
+      if ({reply[15:13], reply[11:0]} !== {3'b100, header[11:0]})
+        fail($sformatf("%s: response header %h", what, reply));
+      if (reply[12] && value !== 64'h0)
+        fail($sformatf("%s: refused, with data %h", what, value));
+      else if (reply[12])
+        outcome = 0;
+      else if (value === {48'h0, target})
+        outcome = 1;
+      else if (value === 64'h0)
+        outcome = 2;
+      else
+        fail($sformatf("%s: answered %h with success, the register held %h", what, value, target));
+      check_reg(DICT_ADDRESS, 16'h0, 16'hffff, {what, ": DICT_ADDRESS after the reset"});
+    endtask
+
     static task automatic reset_in_traffic(input int position, input string what);
       int          taken;
       logic [15:0] reply;
@@ -2593,10 +2929,15 @@ module fornax_lnk_tb;
     endtask
 
     static task automatic run_core_reset();
-      real widths [0:4] = '{3.0, 8.0, 15.0, 25.0, 100.0};
-      int  trial;
-      int  outcome;
-      int  boundary;
+      real    widths [0:4] = '{3.0, 8.0, 15.0, 25.0, 100.0};
+      int     trial;
+      int     outcome;
+      int     boundary;
+      int     phase;
+      int     refused;
+      int     early;
+      longint reset_ring;
+      longint answered;
       load_case("basic");
       start_run();
 
@@ -2635,6 +2976,41 @@ module fornax_lnk_tb;
       end
       info($sformatf("core reset: %0d write trials", trial));
 
+      // The read's reset steps one core cycle at a time from before its request rises to after its
+      // response has left. The outcomes must go from done after the reset, through refused, to done
+      // before it. The first resets after the refused ones then fall between the acknowledge and
+      // the ring node's capture of the response, which must still carry the register's value.
+      phase = 0;
+      refused = 0;
+      early = 0;
+      for (int step = -12; step <= 40; step++) begin
+        reset_meets_read(7 * ring_period + step * core_period, step, trial, outcome, reset_ring, answered);
+        trial++;
+        if (outcome < 0)
+          continue;
+        if (outcome == 2 && phase > 0)
+          fail($sformatf("core reset %0d core cycles into a read: the reset value came back with success, %0s",
+                         step, phase == 1 ? "after an earlier one was refused" : "after an earlier one kept the read"));
+        else if (outcome == 0 && phase > 1)
+          fail($sformatf("core reset %0d core cycles into a read: refused, after an earlier reset kept the read",
+                         step));
+        if (outcome == 0) begin
+          refused++;
+          if (phase < 1)
+            phase = 1;
+        end
+        if (outcome == 1) begin
+          if (reset_ring < answered)
+            early++;
+          phase = 2;
+        end
+      end
+      if (refused == 0 || early == 0)
+        fail($sformatf("bench: the read's resets did not cross its acknowledge (%0d refused, %0d kept early)",
+                       refused, early));
+      info($sformatf("core reset: read resets, %0d refused and %0d kept before the response left the node", refused,
+                     early));
+
       // a core reset stops a clear
       write_reg(CONTROL, 16'h0002, 0, "clear before a core reset");
       wait_core(60);
@@ -2654,6 +3030,57 @@ module fornax_lnk_tb;
       set_run(0, "core reset stop");
       check_quiet_status("core reset end");
       audit("core reset end");
+    endtask
+
+    // A ring reset that cuts a packet passing through the node, after its header and data word 0.
+    // One of the three words that follow is a register write header for this node (CONTROL, with
+    // zeros after it), so a node that parsed the rest of the packet would stop the run.
+    static task automatic reset_cuts_packet(input int release_after, input int position, input string what);
+      logic [15:0] header;
+      logic [63:0] data;
+      int          out_words;
+      header = header_of(0, 0, 0, 0, 2, STATUS);
+      data = {48'h0, 16'($urandom)};
+      data[16 * position +: 16] = header_of(0, 0, 1, 0, 0, CONTROL);
+      ring_flush({what, ": before"});
+      out_words = 0;
+      fork
+        ring_put(header, data);
+        begin
+          // the header is taken at the second edge from here, data word 0 at the third, word 3 at the sixth
+          wait_ring(3);
+          #0.3;
+          rst_ring_n = 1'b0;
+          if (release_after == 0) begin
+            #(ring_period / 2.0);
+          end else begin
+            wait_ring(release_after);
+            #0.3;
+          end
+          rst_ring_n = 1'b1;
+        end
+        begin
+          repeat (40) begin
+            @(posedge clk_ring);
+            if (ring_out_valid !== 1'b0)
+              out_words++;
+          end
+        end
+      join
+      if (out_words != 0)
+        fail($sformatf("%s: %0d words of the cut packet left on ring_out", what, out_words));
+      if (rx_header.size() != 0)
+        fail($sformatf("%s: a packet %h came back", what, rx_header[0]));
+      ring_flush({what, ": after"});
+
+      // nothing was performed, and the next packet is handled
+      wait_ring(4);
+      check_reg(CONTROL, 16'h0001, 16'hffff, {what, ": CONTROL"});
+      check_reg(HALO_WINDOW, 16'(window), 16'hffff, {what, ": HALO_WINDOW"});
+      check_reg(DICT_ADDRESS, 16'(dict_pointer), 16'hffff, {what, ": DICT_ADDRESS"});
+      check_counter(REFUSED, expect_refused, {what, ": REFUSED"});
+      header = header_of(0, 0, 1, 0, 4, HALO_WINDOW);
+      expect_pass(header, {$urandom, $urandom}, header - 16'h0100, 5, {what, ": next packet passed on"});
     endtask
 
     // ring reset in mid-traffic
@@ -2756,6 +3183,17 @@ module fornax_lnk_tb;
                        probe_back > 0 ? "answered" : "not taken"));
         wait_ring(3);
       end
+
+      // a ring reset in the middle of a passing packet, released before its last word
+      for (int i = 0; i < 3 * event_count; i++)
+        push_event(i % event_count);
+      for (int release_after = 0; release_after < 3; release_after++)
+        for (int position = 1; position <= 3; position++)
+          reset_cuts_packet(release_after, position,
+                            $sformatf("ring reset released %0d cycles after data word 0, write header in word %0d",
+                                      release_after, position));
+      if (source_pending() == 0)
+        fail("bench: the events ran out before the last cut packet");
       wait_drained("ring reset traffic");
       set_run(0, "ring reset stop");
       check_quiet_status("ring reset end");

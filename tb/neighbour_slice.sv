@@ -26,7 +26,7 @@ module neighbour_slice (
 
     if (!rst_n) begin
       position    <= 0;
-      discarding  <= 1;
+      discarding  <= 0;
       start_delay <= 0;
       active      <= 0;
       address     <= 0;
@@ -40,19 +40,20 @@ module neighbour_slice (
       next_address    = address;
       start           = 0;
 
-      // address 0 of a sweep comes in the third cycle after the cycle that took the last beat
+      // Address 0 of a sweep comes in the third cycle after the cycle that took the last beat. An
+      // event that ended at address 252 waits one more cycle, for address 255 of the running sweep.
       if (active) begin
         if (address == 8'd255)
           next_active = 0;
         else
           next_address = address + 1;
       end
-      if (start_delay == 2'd1) begin
+      if (start_delay == 2'd1 && !next_active) begin
         next_delay   = 0;
         next_active  = 1;
         next_address = 0;
         start        = 1;
-      end else if (start_delay != 0) begin
+      end else if (start_delay > 2'd1) begin
         next_delay = start_delay - 1;
       end
 
@@ -85,7 +86,7 @@ module neighbour_slice (
       sweep_start <= start;
       ready       <= (!next_discarding && next_position != 0)
                   || (next_discarding && run)
-                  || (run && next_delay == 0 && (!next_active || next_address >= 8'd251));
+                  || (run && next_delay == 0 && (!next_active || next_address >= 8'd250));
     end
   end
 
