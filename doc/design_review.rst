@@ -23,11 +23,11 @@ first full pass), and what that pass did not measure is marked so.
        few cycles after the last one but waits a whole sweep, so latency
        reaches about 520 cycles while events still leave every 256.
      - high
-     - ``pix_ready`` admits an event only from address 251 of the running
+     - ``pix_ready`` admits an event only from address 250 of the running
        sweep, and every sweep presents address 0 exactly three cycles after
        its last beat. The latency is 271 + ``HALO_WINDOW`` for every
-       arrival pattern, and the rest of an admitted event is taken without
-       a stall.
+       arrival pattern of a source that keeps the admission rule, and the
+       rest of an admitted event is taken without a stall.
      - ``workload``: ``pix_valid`` held high, events sent 256 cycles apart,
        latency 272 at ``HALO_WINDOW`` 1. ``paced``: events offset by -20
        to +20 cycles from the 256-cycle grid. Every run checks the latency
@@ -62,10 +62,11 @@ first full pass), and what that pass did not measure is marked so.
        still reads high makes the source count a beat that the loader
        drops, and every later event is built from two events.
      - high
-     - The loader frames on ``pix_last``. After a core reset, or a
-       misplaced or missing ``pix_last``, it discards up to the next
-       ``pix_last`` and drops that event, counting a framing error for the
-       misplaced or missing one. The reset forces ``pix_ready`` low at once.
+     - The loader frames on ``pix_last``. An early ``pix_last`` ends and
+       drops only its own event, and a missing one discards up to the next
+       ``pix_last``. Each counts a framing error. After a core reset the
+       loader expects a first beat, so the tail of an interrupted event ends
+       early and is counted. The reset forces ``pix_ready`` low at once.
      - ``framing``: core resets between events and after each beat, and
        ``pix_last`` misplaced, missing and alone, with the next whole event
        exact. ``core_reset``: core resets in mid-traffic at each loader
@@ -95,8 +96,9 @@ first full pass), and what that pass did not measure is marked so.
        also after a stop or a reset. The source offers each event to every
        slice in the same cycle (Fornax-LNK integration notes, Event
        source).
-     - ``restart``: ``run`` set while ``pix_valid`` is already high, and a
-       neighbour restarted 30 cycles apart under sustained traffic.
+     - ``restart``: ``run`` set while ``pix_valid`` is already high, a
+       neighbour restarted 30 cycles apart under sustained traffic, and
+       slices started 1,000 cycles apart (see R2-1).
    * - DR-07
      - With a one-sided window, a west slice one cycle late sees us one
        cycle early, so both sides miss and both keep a duplicate. A fixed
@@ -204,3 +206,78 @@ first full pass), and what that pass did not measure is marked so.
        side samples it after the synchronized acknowledge. Reading the low
        half captures the high half.
      - Crossings check of the sign-off. Counter reads during ``workload``.
+
+A second review of the plan, again by reading it against the requirements,
+gave five more cases. They were worked through the design as built at six
+cells. Each now has a directed step in a bench run. The steps for R2-1,
+R2-2, R2-4 and R2-5 were also seen to fail on a copy of the design with the
+fault put in (admission at 251, the discard after reset, a cut packet passed
+on, and a response cleared by the reset). No such copy was made for R2-3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - R2-1
+     - Slices whose ``run`` bits are set 1,000 cycles apart take the first
+       event at different times. One then stays an event ahead of the
+       other at full rate, and its halo tracks meet tracks of another
+       event.
+     - high
+     - The source offers a first beat only after a cycle in which every
+       slice showed ``pix_ready``, and a raised ``pix_ready`` holds until
+       a first beat is taken. The port budgets force the source to register
+       ``pix_ready``, so admission moved one address earlier, to 250, to
+       keep 256 cycles per event. A same-cycle source is still safe: its
+       sweep waits one cycle rather than cut the running one.
+     - ``restart``: neighbours running 1,000 cycles before our ``run`` and
+       the other way round, no strobe missing, 256 cycles per event, and a
+       same-cycle source part. ``workload``: 256 cycles per event with the
+       registered source (257 with admission at 251). Every run checks that
+       ``pix_ready`` holds until a first beat.
+   * - R2-2
+     - A core reset made the loader discard up to the next ``pix_last``,
+       so the first whole event after every reset was lost.
+     - medium
+     - After a core reset the loader expects a first beat. An early
+       ``pix_last`` drops only the event that it ends, and only a missing
+       one discards to the next ``pix_last``.
+     - ``framing``: the first event after a reset with the source idle is
+       taken whole, a reset after each beat costs exactly one framing
+       error, and an event that ends on its second beat drops only itself.
+   * - R2-3
+     - Clearing ``run`` during a sweep could let a dictionary access or a
+       clear meet the sweep on the single-port SRAMs, or leave an accepted
+       event without tracks.
+     - medium
+     - Already handled. Clearing ``run`` stops admission only. A taken
+       event is finished and sent, and accesses and clear are refused until
+       the design is idle. The specification now says so in full.
+     - ``registers``: ``run`` cleared at addresses 10 and 170 with a
+       dictionary write, read and clear sent while the event drains, all
+       refused and counted, and ``run`` cleared after a first beat.
+   * - R2-4
+     - A ring reset in mid-packet could make the node take a data word as a
+       header, and leave the next node misframed.
+     - medium
+     - Already handled. A packet is five words with ``ring_in_valid`` high
+       throughout, a node takes a header only after a low cycle, and a cut
+       packet is discarded and never passed on.
+     - ``ring_reset``: resets released before the packet's last word, with
+       a register-write header among the data words, nothing performed,
+       nothing passed on, and the next packet handled normally.
+   * - R2-5
+     - A core reset just after the acknowledge of a ring read could clear
+       the response before the ring side samples it, turning the read into
+       a success with wrong data.
+     - medium
+     - Already handled. The acknowledge and the response are kept through
+       a core reset until the request falls.
+     - ``core_reset``: an 8 ns reset stepped one core cycle at a time over
+       53 offsets around the acknowledge of a read, never cleared data with
+       a success status.
