@@ -6,8 +6,9 @@ cases worked through it step by step. Each finding below keeps its failing
 case and its severity. The fix is given as built at six cells, in the
 Fornax-LNK interface specification and the Fornax-LNK plan, with the run or
 check that covers it. Bench runs are named by their ``+test`` argument.
-Routed figures come from the first full pass to GDS and sign-off (runs,
-first full pass), and what that pass did not measure is marked so.
+Routed figures come from the full pass to GDS and sign-off on the frozen
+RTL (runs, full pass on the frozen RTL), and what that pass did not measure
+is marked so.
 
 .. list-table::
    :header-rows: 1
@@ -43,9 +44,9 @@ first full pass), and what that pass did not measure is marked so.
        The select keeps one stage, because routed timing meets 943 ps.
      - Trial placement in runs: WNS +65.4 ps at 943 ps with ideal clocks,
        before the tag copy, with about 740 ps of logic and wire in the
-       select stage and 730 ps in the first compare stage. First full
-       pass: routed setup WNS at SS +59.2 ps at 943 ps (flow report) and
-       +82.0 ps at 980 ps (full sign-off), TNS 0.
+       select stage and 730 ps in the first compare stage. Full pass on
+       the frozen RTL: routed setup WNS at SS +29.8 ps at 943 ps (flow
+       report) and +53.2 ps at 980 ps (full sign-off), TNS 0.
    * - DR-03
      - A base closed only at 980 ps cannot reach 943 ps in an ECO of 3%,
        because the 768 select trees finish together and gaining 37 ps
@@ -54,9 +55,9 @@ first full pass), and what that pass did not measure is marked so.
      - Synthesis, placement, clock tree and repair aim at 943 ps from the
        start. The base is signed off at 980 ps. At six cells there are 576
        trees, and 3% of the 65,685 placed cells allows 1,970 instances.
-     - First full pass: the routed base has no failing endpoint at 943 ps
-       in the flow's own report (WNS +59.2 ps, TNS 0), so no instance
-       would need to change. The stepping B ECO itself is not yet run.
+     - Full pass on the frozen RTL: the routed base has no failing
+       endpoint at 943 ps in the flow's own report (WNS +29.8 ps, TNS 0).
+       The stepping B ECO and its sign-off at 943 ps are not yet run.
    * - DR-04
      - A core reset that lands on beat 1 while the registered ``pix_ready``
        still reads high makes the source count a beat that the loader
@@ -85,8 +86,9 @@ first full pass), and what that pass did not measure is marked so.
        cycles. The four-state reset simulation (``tests/reset_sim``). The
        idle power script (``scripts/idle_power.tcl`` with
        ``tests/idle_power``) runs one event and then 10,000 idle cycles.
-       It gives 10.39% of full load on the routed netlist with its
-       parasitics, and 14.65% on the placed netlist without a clock tree.
+       It gives 10.21% of full load on the routed netlist of the frozen
+       RTL with its parasitics, and gave 14.65% on the first placed
+       netlist without a clock tree.
    * - DR-06
      - Two slices started 100 cycles apart each queue events while stopped
        and stay 100 cycles apart, so every halo strobe misses its window.
@@ -194,7 +196,7 @@ first full pass), and what that pass did not measure is marked so.
        valid masks), and the idle power check takes its full-load activity
        from that case.
      - ``workload``, and the full-load window of the idle power script.
-       Idle power is 10.39% on the routed netlist with its parasitics
+       Idle power is 10.21% on the routed netlist with its parasitics
        (estimate, typical-only SRAM model). The static IR
        drop of the routed block is 0.63% (estimate).
    * - DR-16

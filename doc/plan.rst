@@ -245,10 +245,11 @@ Ideal clocks leave out the 65 ps that the budget keeps for clock derate and
 skew, so these two stages are the ones to watch once the tree is in. Most of
 the select stage's delay was the fan-out of one tag register into the
 window selects of two matchers, which the per-matcher copy of the tag now
-removes. After routing (runs, first full pass) the worst setup slack at SS
-is +59.2 ps at 943 ps in the flow's report and +82.0 ps at 980 ps in the
-full sign-off, with TNS 0. Neither stage binds, so the select keeps its
-single stage and the compare stays as it is.
+removes. After routing (runs, full pass on the frozen RTL) the worst setup
+slack at SS is +29.8 ps at 943 ps in the flow's report and +53.2 ps at
+980 ps in the full sign-off, with TNS 0. Neither stage binds (the worst
+path is the fan-out of ``pix_valid`` into the pixel port registers), so
+the select keeps its single stage and the compare stays as it is.
 
 The SRAM has only a typical timing view, so its arcs take a 10% derate and
 its 218 ps clock-to-output counts as 240 ps. A read register next to the
@@ -321,8 +322,9 @@ Rounded to whole sites (0.054 um) and rows (0.27 um) the core is
 1.08 um on every side makes the die 231.228 x 154.980 um. The flow freezes
 this outline, so a later netlist does not move it. After scan insertion and
 timing repair the trial placement held 9,321 um2 of cells, 51% of the core
-with the SRAMs. The routed block (runs, first full pass) has the same die
-and 65,685 placed cells of 9,847 um2, 52.6% of the core.
+with the SRAMs. The routed block (runs, full pass on the frozen RTL) has
+the same die and 66,924 placed cells of 9,911 um2, 52.8% of the core with
+the SRAMs.
 
 SRAMs and channels
 ~~~~~~~~~~~~~~~~~~
@@ -573,8 +575,8 @@ of its own beside the pin, a copy of the leaf buffer of the nearest
 register on the same gated clock, so that the SRAM is clocked with its read
 register. The ring clock has a small tree of its own for the ring node.
 On the routed block our skew script (``scripts/clock_skew.tcl``, over the
-registers and SRAM clock pins) gives 46.6 ps at SS, 36.9 ps at TT and
-35.4 ps at FF.
+registers and SRAM clock pins) gives 63.2 ps at SS, 47.5 ps at TT and
+38.7 ps at FF, with an east-bank SRAM clock pin as the latest sink.
 
 Note that the gate's clock arrives early, so the path from an enable flop to
 its gate has the tree's insertion delay less time than a leaf-to-leaf path.
@@ -658,10 +660,10 @@ with back-to-back events, and its idle activity is one event followed by
 10,000 idle cycles. The workload case fills all 3,072 words of the
 dictionary (5,964 valid masks), so its activity stands for full load. The
 figures rest on the typical-only SRAM model and are estimates in any case.
-On the routed netlist with its parasitics the idle power is 10.39% of the
-full-load standard-cell power: 38.16 mW of standard cells at full load,
-against 2.42 mW of standard cells and 1.55 mW of SRAM leakage in idle. The
-placed netlist, without a clock tree, gave 14.65%.
+On the routed netlist of the frozen RTL with its parasitics the idle power
+is 10.21% of the full-load standard-cell power: 38.24 mW of standard cells
+at full load, against 2.36 mW of standard cells and 1.55 mW of SRAM leakage
+in idle. The first placed netlist, without a clock tree, gave 14.65%.
 
 Resets
 ------
@@ -709,9 +711,9 @@ therefore aims at 943 ps from the start, in synthesis, placement, clock
 tree and repair, while the base is signed off at 980 ps. Stepping B then
 handles only the stragglers.
 
-The routed base (runs, first full pass) has no failing endpoint at 943 ps
-in the flow's own report, with a setup WNS of +59.2 ps at SS and TNS 0, so
-no instance would need to change. The stepping B ECO and its sign-off at
+The routed base (runs, full pass on the frozen RTL) has no failing endpoint
+at 943 ps in the flow's own report, with a setup WNS of +29.8 ps at SS and
+TNS 0, so only the margin that sign-off adds may call for changes. The stepping B ECO and its sign-off at
 943 ps are not yet run.
 
 Verification and sign-off
@@ -729,23 +731,26 @@ by ``+test``:
    * - Run
      - What it drives
    * - ``workload``
-     - a full dictionary loaded by broadcast, back-to-back events with
-       ``pix_valid`` held high, counter reads while running, dictionary
-       writes refused while running. It prints the cycles per event and the
+     - a full dictionary loaded by broadcast, back-to-back events from a
+       source that registers the ``pix_ready`` of the design and two
+       neighbour models, counter reads while running, dictionary writes
+       refused while running. It prints the cycles per event and the
        worst latency, and gives the activity for power.
    * - ``paced``
      - events offset by -20 to +20 cycles from the 256-cycle grid, idle
        cycles inside events, halo tracks present and absent, a dictionary
        read while running
    * - ``framing``
-     - core resets between events, after each beat, in the sweep and at the
-       output, ``pix_last`` misplaced, missing and alone
+     - core resets with the source idle, between events, after each beat,
+       in the sweep and at the output, the first event after each reset,
+       ``pix_last`` misplaced, missing and alone
    * - ``halo``
      - neighbours early, late and absent at every window setting, and a
        window written during a sweep
    * - ``restart``
-     - ``run`` set while ``pix_valid`` is high, and a neighbour restarted 30
-       cycles apart under sustained traffic
+     - a same-cycle source with ``pix_valid`` held high and its late sweep
+       start, a neighbour restarted 30 cycles apart under sustained
+       traffic, and neighbours started 1,000 cycles before or after us
    * - ``dictionary``
      - 10,000 idle cycles, a clear, writes straight after it at addresses 0,
        128 and 255 of all twelve SRAMs, overwritten words, read-back and a
@@ -761,14 +766,19 @@ by ``+test``:
        busy node, and a two-node ring with a broadcast dictionary load
    * - ``registers``
      - every register, accesses during a clear and with an event inside,
-       counters, a ring reset and a core reset
+       ``run`` cleared during a sweep and after a first beat with accesses
+       sent while the event drains, counters, a ring reset and a core reset
    * - ``core_reset``
-     - reset pulses of 3 to 100 ns around a ring write, and core resets in
-       mid-traffic at each loader position with a packet passing the node
+     - reset pulses of 3 to 100 ns around a ring write, core resets in
+       mid-traffic at each loader position with a packet passing the node,
+       and an 8 ns reset stepped cycle by cycle over the acknowledge of a
+       ring read
    * - ``ring_reset``
      - ring resets at 16 points of a write in mid-traffic. An access at the
        first or second ring edge after ``rst_ring_n`` rises must not be
-       taken, and one at the third must be taken and answered once.
+       taken, and one at the third must be taken and answered once. Resets
+       released in mid-packet, with a register-write header among the data
+       words, must leave nothing performed and nothing passed on.
 
 The Fornax-LNK design review lists every review finding with the run or
 check that covers it.
@@ -793,8 +803,8 @@ Flat timing across a hierarchy does not apply, because the block has one
 level. Each of these scripts must be seen to fail once on a bad input, and
 one that cannot run fails.
 
-The routed figures below come from the first full pass to GDS and sign-off
-(runs, first full pass), at 980 ps unless a row says otherwise.
+The routed figures below come from the full pass on the frozen RTL (runs,
+full pass on the frozen RTL), at 980 ps unless a row says otherwise.
 
 .. list-table:: Targets
    :header-rows: 1
@@ -804,8 +814,8 @@ The routed figures below come from the first full pass to GDS and sign-off
      - Status
    * - setup at SS with OCV, hold at SS and FF
      - 980 ps base, 943 ps stepping B
-     - routed setup WNS +82.0 ps at 980 ps (full sign-off) and +59.2 ps at
-       943 ps (flow report), hold +7.7 ps at FF and +9.1 ps at SS
+     - routed setup WNS +53.2 ps at 980 ps (full sign-off) and +29.8 ps at
+       943 ps (flow report), hold +6.1 ps at FF and +30.0 ps at SS
    * - event interval
      - 256 cycles or less
      - 256 cycles (workload run)
@@ -814,13 +824,13 @@ The routed figures below come from the first full pass to GDS and sign-off
      - 272 cycles at ``HALO_WINDOW`` 1 (workload run), 274 at 3 (halo run)
    * - core skew
      - 80 ps or less
-     - 46.6 ps at SS, 36.9 ps at TT, 35.4 ps at FF (skew script, routed)
+     - 63.2 ps at SS, 47.5 ps at TT, 38.7 ps at FF (skew script, routed)
    * - SLVT share
      - 25% of cells or less
-     - 2.8% (SLVT script, routed)
+     - 3.2% (SLVT script, routed)
    * - idle power
      - 15% of standard-cell power at full load or less
-     - 10.39% on the routed netlist with its parasitics (estimate,
+     - 10.21% on the routed netlist with its parasitics (estimate,
        typical-only SRAM model)
    * - static IR drop
      - 3% per rail (21 mV at 0.7 V)
@@ -832,3 +842,12 @@ RTL, the command's early check on the placed design, and the floorplan
 check. The full build from a clean checkout to GDS, with the command and our
 scripts, runs outside CI. Until sign-off passes, each miss stands in
 signoff/pending with its figure.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 3358f3e, after the full pass to GDS and
+sign-off, the four-state reset simulation, the scan flush and the idle
+power check had run on it. Every later change to ``rtl/`` needs a reason
+from a report, a review finding or a failing test, and is recorded in
+runs/ with that reason.

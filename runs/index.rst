@@ -61,3 +61,24 @@ One row per run that decided something. Timing is at the slow corner and
      - 0
      - 0
      - 9,847
+   * - `Cases of the second review <second_review.rst>`_
+     - 3358f3e (RTL), b80c6a1 (bench)
+     - bench, coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `Full pass on the frozen RTL <frozen_pass.rst>`_
+     - RTL 3358f3e, flow 0f9cd96
+     - GDS, full sign-off with --record
+     - +29.8 (943 ps), +53.2 (980 ps)
+     - 0
+     - +6.1 (FF, 980 ps)
+     - 9 at global route, 0 after detailed routing
+     - 0
+     - 9,911
+
+``signoff.csv`` holds the main figures of the last whole sign-off run. It
+is written by ``signoff run --record`` and is not edited by hand.

@@ -239,22 +239,13 @@ module idle_tb;
     endfunction
 
     // A beat is taken at the rising edge after a falling edge that finds
-    // pix_ready high, because pix_ready is a register. After reset the loader
-    // discards up to the first pix_last, so a lone last beat goes first.
+    // pix_ready high, because pix_ready is a register.
     integer beat;
-    reg     framed;
     initial begin
         beat = 0;
-        framed = 1'b0;
         forever begin
             @(negedge clk_core);
-            if (source_on && !framed) begin
-                pix_valid = 1'b1;
-                pix_last = 1'b1;
-                pix_data = 256'd0;
-                if (pix_ready === 1'b1)
-                    framed = 1'b1;
-            end else if (source_on && (beat != 0 || events_sent < event_count)) begin
+            if (source_on && (beat != 0 || events_sent < event_count)) begin
                 pix_valid = 1'b1;
                 pix_last = (beat == 2);
                 pix_data = beat_of(event_bits[events_sent % event_count], beat);
