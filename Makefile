@@ -12,6 +12,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 -include scripts/checks.mk
+include eco/eco.mk
 
 # Reference model and generated cases
 check-model:
@@ -28,9 +29,11 @@ bench:
 # Everything that runs on each landing
 ci: check-tools check-model bench place early equiv check-floorplan
 
-# Every result from a clean checkout to GDS, the sign-off run and the project's own checks
-signoff: final views check-skew check-slvt reset-sim scan-sim idle-power
+# Every result from a clean checkout to GDS, stepping B included, the sign-off runs and the
+# project's own checks
+signoff: final views check-skew check-slvt reset-sim scan-sim idle-power eco eco-views eco-checks
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+	signoff run signoff/fornax_lnk_b.toml --out $(BUILD)/signoff/full_b
 
 clean:
 	rm -rf $(BUILD)/*

@@ -125,10 +125,12 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/route.def $(FINAL_SCRIPTS)
 	$(call stage_timing,6_final,extracted)
 	$(call stage_def,6_final,$@)
 
-# Hand-off views of the final layout at sign-off's period: netlist, parasitics, GDS, constraints
-# of each mode, abstract LEF and a timing model of each corner
+# Hand-off views of the final layout at its revision's period (VIEW_PERIOD_PS, empty for the
+# base's 980 ps): netlist, parasitics, GDS, constraints of each mode, abstract LEF and a timing
+# model of each corner
 VIEWS_DIR := $(FLOW_DIR)/views
-VIEW_ENV = $(FLOW_ENV) CLK_CORE_PERIOD_PS= VIEW_NAME=$(DESIGN_NAME)
+VIEW_PERIOD_PS ?=
+VIEW_ENV = $(FLOW_ENV) CLK_CORE_PERIOD_PS=$(VIEW_PERIOD_PS) VIEW_NAME=$(DESIGN_NAME)
 
 views: $(VIEWS_DIR)/$(DESIGN_NAME).lef
 
@@ -171,7 +173,7 @@ check-floorplan: $(FLOW_DIR)/place.def
 
 # Core skew at every corner and SLVT share, on the routed layout. Each check must print its
 # PASS line; a crash or a missing report fails it.
-check-skew: $(FLOW_DIR)/route.def
+check-skew: $(FLOW_DIR)/final.def
 	for corner in SS TT FF; do \
 		DEF_IN=$(abspath $<) CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
 			openroad -no_splash -exit scripts/clock_skew.tcl > $(FLOW_REPORTS)/clock_skew_$$corner.log 2>&1; \
@@ -179,7 +181,7 @@ check-skew: $(FLOW_DIR)/route.def
 		grep -q "^clock_skew: PASS" $(FLOW_REPORTS)/clock_skew_$$corner.log || exit 1; \
 	done
 
-check-slvt: $(FLOW_DIR)/route.def
+check-slvt: $(FLOW_DIR)/final.def
 	DEF_IN=$(abspath $<) FLOW_HOME=$(FLOW_HOME) \
 		openroad -no_splash -exit scripts/slvt_share.tcl > $(FLOW_REPORTS)/slvt_share.log 2>&1; \
 	grep -h "^slvt_share:" $(FLOW_REPORTS)/slvt_share.log; \
