@@ -54,10 +54,11 @@ is marked so.
      - high
      - Synthesis, placement, clock tree and repair aim at 943 ps from the
        start. The base is signed off at 980 ps. At six cells there are 576
-       trees, and 3% of the 65,685 placed cells allows 1,970 instances.
+       trees, and 3% of the 66,924 placed cells allows 2,007 instances.
      - Full pass on the frozen RTL: the routed base has no failing
        endpoint at 943 ps in the flow's own report (WNS +29.8 ps, TNS 0).
-       The stepping B ECO and its sign-off at 943 ps are not yet run.
+       Stepping B: one round touched one instance, and sign-off at 943 ps
+       gives +50.0 ps of setup and +6.1 ps of hold.
    * - DR-04
      - A core reset that lands on beat 1 while the registered ``pix_ready``
        still reads high makes the source count a beat that the loader
@@ -185,8 +186,8 @@ is marked so.
        8,427 um2 of SRAM), and the core at 47% and 3:2 is
        229.07 x 152.82 um.
      - First synthesis in runs: 70,755 cells at eight cells and 55,136 at
-       six, against about 50,000 planned. First full pass: die
-       231.228 x 154.98 um with 65,685 placed cells.
+       six, against about 50,000 planned. Full pass on the frozen RTL: die
+       231.228 x 154.98 um with 66,924 placed cells.
    * - DR-15
      - A workload dictionary of a few hundred words gives far less mask
        activity than a full one, so full-load power, the idle ratio and the

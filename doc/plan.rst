@@ -695,7 +695,7 @@ Stepping B
 Stepping B runs at 943 ps and is a timing ECO on the routed base database.
 Netlist function, macro placement, pins, power grid, clock gates and clock
 tree topology stay frozen. Each round is a script that may resize, swap Vt,
-buffer or move at most 3% of the instances, 1,970 of the 65,685 placed
+buffer or move at most 3% of the instances, 2,007 of the 66,924 placed
 cells of the routed base, and logs WNS, TNS and the instances that it
 touched. The result must be
 equivalent to the frozen netlist and signed off at 943 ps under the same
@@ -713,8 +713,19 @@ handles only the stragglers.
 
 The routed base (runs, full pass on the frozen RTL) has no failing endpoint
 at 943 ps in the flow's own report, with a setup WNS of +29.8 ps at SS and
-TNS 0, so only the margin that sign-off adds may call for changes. The stepping B ECO and its sign-off at
-943 ps are not yet run.
+TNS 0. The first round (runs, stepping B) therefore repairs only where the
+setup slack at 943 ps is under 40 ps, which keeps stepping B about as far
+from failing as the base is at 980 ps. It swapped the threshold voltage of
+one cell on the ``pix_valid`` fan-out and raised the WNS to +44.2 ps. The
+sign-off of stepping B at 943 ps gives +50.0 ps of setup and +6.1 ps of
+hold, with nothing frozen changed.
+
+The round reads the base's final database and parasitics, sets the clock
+nets dont_touch, repairs setup and then hold, lets only new and changed
+cells move, reroutes only their nets and puts the base's fill masters
+back. It stops with an error if it touched more than 3% of the logic
+instances. ``make eco`` runs it, and ``make eco-views eco-checks`` writes
+the views at 943 ps and measures skew and SLVT share on the result.
 
 Verification and sign-off
 -------------------------

@@ -79,6 +79,16 @@ One row per run that decided something. Timing is at the slow corner and
      - 9 at global route, 0 after detailed routing
      - 0
      - 9,911
+   * - `Stepping B, round 1 <stepping_b.rst>`_
+     - ECO 28c1c17 on RTL 3358f3e
+     - GDS, full sign-off of ``fornax_lnk_b`` with --record
+     - +44.2, +50.0 (sign-off)
+     - 0
+     - +6.1 (FF, 943 ps)
+     - 0
+     - 0
+     - 9,911
 
-``signoff.csv`` holds the main figures of the last whole sign-off run. It
-is written by ``signoff run --record`` and is not edited by hand.
+``signoff.csv`` holds the main figures of the last whole sign-off run of
+each revision. It is written by ``signoff run --record`` and is not edited
+by hand.

@@ -1,0 +1,79 @@
+Stepping B: first ECO round at 943 ps
+=====================================
+
+Stepping B takes the routed base of the frozen RTL (``runs/frozen_pass.rst``)
+to 943 ps by a script on its database, ``eco/stepping_b.tcl`` (``make
+eco``). The round reads the base's final database with its extracted
+parasitics at both corners, times it at 943 ps, and repairs only where the
+setup slack at SS is under 40 ps or the hold slack at FF under 3 ps. Clock
+nets are set dont_touch, every unchanged cell is locked during legalization,
+only the nets of changed cells are rerouted, and the fill is put back with
+the masters the base used. A changed database then goes through the stock
+final report and GDS merge.
+
+At 943 ps the base had no failing endpoint, and a single endpoint under the
+40 ps margin, at the end of the ``pix_valid`` fan-out into the pixel port
+register's enables:
+
+.. code-block:: text
+
+   eco: round 1 at 943 ps, before, setup WNS 29.8 ps TNS 0.0 ps at slow, hold WNS 7.5 ps TNS 0.0 ps at fast
+   eco: resized _084552_ from AO32x1_ASAP7_75t_R to AO32x1_ASAP7_75t_L
+   eco: round 1 touched 1 of 66936 instances (0.00%, at most 2008): 0 added, 0 removed, 1 resized, 0 moved, 6 nets rerouted
+
+The router finished with no violation. The whole sign-off of the new
+database in its own configuration ``fornax_lnk_b`` (943 ps in ``func``, the
+base's limits, the frozen table against the base's final DEF) passed every
+check except the mutant bar, which is the same RTL and bench as the base's.
+``runs/signoff_full_b.txt`` holds its summary lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base at 943 ps
+     - Stepping B
+     - From
+   * - Setup WNS, SS
+     - +29.8 ps
+     - +44.2 ps
+     - flow report after the round
+   * - Setup slack, ``func`` SS / TT / FF
+     - 
+     - +50.0 / +167.5 / +228.3 ps
+     - sign-off at 943 ps
+   * - Hold slack, ``func`` SS / TT / FF
+     - 
+     - +29.3 / +15.5 / +6.1 ps
+     - sign-off
+   * - Setup and hold slack, ``shift`` SS / FF
+     - 
+     - +4,826 / +6.1 ps
+     - sign-off
+   * - Instances touched
+     - 
+     - 1 of 66,924 (0.0015%, limit 3%)
+     - sign-off, frozen and goals
+   * - Frozen items changed (logic, ports, pins, pin order, outline, clock tree)
+     - 
+     - none
+     - sign-off, frozen
+   * - Static IR drop, worst rail
+     - 0.63%
+     - 0.63% (VSS, 4.39 mV)
+     - sign-off, ir
+   * - Power on the workload at 943 ps, TT
+     - 24.71 mW at 980 ps
+     - 24.80 mW
+     - sign-off, power
+   * - Core skew SS / TT / FF, SLVT share
+     - 63.2 / 47.5 / 38.7 ps, 3.2%
+     - 63.2 / 47.5 / 38.7 ps, 3.2%
+     - ``make eco-checks``
+
+The round also ran once with the margin raised from 20 to 40 ps to exercise
+the repair path; at 20 ps it changes nothing, because no endpoint lies under
+it. We kept 40 ps, so that stepping B is about as far from failing at 943 ps
+as the base is at 980 ps (+53.2 ps in sign-off). The four-state reset
+simulation and the scan flush were not run again on this netlist, since the
+round changed one cell's threshold voltage and no connection.
