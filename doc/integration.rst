@@ -109,22 +109,20 @@ edges. The layout's LEF gives the exact coordinates.
      - East edge
    * - 0
      - ``halo_w_in_valid``
-     - ``halo_e_in_valid``
+     - ``halo_e_out_valid``
    * - 1 to 24
      - ``halo_w_in_data[0]`` to ``[23]``
-     - ``halo_e_in_data[0]`` to ``[23]``
+     - ``halo_e_out_data[0]`` to ``[23]``
    * - 25
      - ``halo_w_out_valid``
-     - ``halo_e_out_valid``
+     - ``halo_e_in_valid``
    * - 26 to 49
      - ``halo_w_out_data[0]`` to ``[23]``
-     - ``halo_e_out_data[0]`` to ``[23]``
+     - ``halo_e_in_data[0]`` to ``[23]``
 
-Note that both edges put their inputs first, so where two slices are placed
-side by side at the same height, each input group faces the neighbour's
-input group. Every link then runs between positions ``p`` and ``p + 25``,
-a step of about 10.4 um that the chip's router must make between the two
-slices.
+Where two slices are placed side by side at the same height, every output
+pin faces the input pin that it drives, so each link is a straight wire
+across the gap between them.
 
 Configuration ring
 ------------------

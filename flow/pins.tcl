@@ -108,10 +108,11 @@ place_edge $ring south [expr {$core_left + $corner_gap}] [expr {$west_edge - $co
 set scan [concat scan_en [bus scan_in] [bus scan_out]]
 place_edge $scan south [expr {$east_edge + $corner_gap}] [expr {$core_right - $corner_gap}]
 
-# Halo tracks at the south end of each side, below the banks
+# Halo tracks at the south end of each side, below the banks. The west edge puts its inputs
+# lowest and the east edge its outputs, so that abutted slices face output to input.
 set halo_west [concat halo_w_in_valid [bus halo_w_in_data] halo_w_out_valid [bus halo_w_out_data]]
 place_edge $halo_west west [expr {$core_bottom + $corner_gap}] $lowest_sram
-set halo_east [concat halo_e_in_valid [bus halo_e_in_data] halo_e_out_valid [bus halo_e_out_data]]
+set halo_east [concat halo_e_out_valid [bus halo_e_out_data] halo_e_in_valid [bus halo_e_in_data]]
 place_edge $halo_east east [expr {$core_bottom + $corner_gap}] $lowest_sram
 
 # Every port must have found its place
