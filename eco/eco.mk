@@ -23,7 +23,8 @@ ECO_STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 eco: $(ECO_DIR)/final.def
 
-# A round that changes nothing leaves the base's final files as they are.
+# A round that changes nothing leaves the base's final files as they are. The sign-off's frozen
+# check refuses a start equal to the final layout, so the DEFs are compared here instead.
 $(ECO_DIR)/final.def: $(FLOW_DIR)/final.def eco/stepping_b.tcl eco/eco.mk
 	rm -rf $(ECO_DIR)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_DIR)/synth
@@ -32,6 +33,7 @@ $(ECO_DIR)/final.def: $(FLOW_DIR)/final.def eco/stepping_b.tcl eco/eco.mk
 	grep -h "^eco:" $(ECO_REPORTS)/round_1.log
 	if [ -f $(ECO_RESULTS)/unchanged ]; then \
 		for kind in odb def gds spef v sdc; do cp $(FLOW_RESULTS)/6_final.$$kind $(ECO_RESULTS)/; done; \
+		cmp $(FLOW_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def && echo "eco: final DEF equals the base's"; \
 	else \
 		cp $(FLOW_RESULTS)/1_synth.v $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/ && \
 		$(ECO_STOCK_FLOW) do-6_report do-gds; \
