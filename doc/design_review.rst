@@ -6,9 +6,9 @@ cases worked through it step by step. Each finding below keeps its failing
 case and its severity. The fix is given as built at six cells, in the
 Fornax-LNK interface specification and the Fornax-LNK plan, with the run or
 check that covers it. Bench runs are named by their ``+test`` argument.
-Routed figures come from the full pass to GDS and sign-off on the frozen
-RTL (runs, full pass on the frozen RTL), and what that pass did not measure
-is marked so.
+Routed figures come from the last full pass to GDS and sign-off on the
+frozen RTL (runs, halo pins), and what that pass did not measure is marked
+so.
 
 .. list-table::
    :header-rows: 1
@@ -44,9 +44,9 @@ is marked so.
        The select keeps one stage, because routed timing meets 943 ps.
      - Trial placement in runs: WNS +65.4 ps at 943 ps with ideal clocks,
        before the tag copy, with about 740 ps of logic and wire in the
-       select stage and 730 ps in the first compare stage. Full pass on
-       the frozen RTL: routed setup WNS at SS +29.8 ps at 943 ps (flow
-       report) and +53.2 ps at 980 ps (full sign-off), TNS 0.
+       select stage and 730 ps in the first compare stage. Routed base
+       (runs, halo pins): setup WNS at SS +71.5 ps at 943 ps (flow
+       report) and +95.3 ps at 980 ps (full sign-off), TNS 0.
    * - DR-03
      - A base closed only at 980 ps cannot reach 943 ps in an ECO of 3%,
        because the 768 select trees finish together and gaining 37 ps
@@ -54,11 +54,11 @@ is marked so.
      - high
      - Synthesis, placement, clock tree and repair aim at 943 ps from the
        start. The base is signed off at 980 ps. At six cells there are 576
-       trees, and 3% of the 66,924 placed cells allows 2,007 instances.
-     - Full pass on the frozen RTL: the routed base has no failing
-       endpoint at 943 ps in the flow's own report (WNS +29.8 ps, TNS 0).
-       Stepping B: one round touched one instance, and sign-off at 943 ps
-       gives +50.0 ps of setup and +6.1 ps of hold.
+       trees, and 3% of the 66,048 placed cells allows 1,981 instances.
+     - The routed base has no failing endpoint at 943 ps in the flow's
+       own report (WNS +71.5 ps, TNS 0). Stepping B: the round touched
+       nothing on it (one Vt swap on an earlier base), and sign-off at
+       943 ps gives +76.8 ps of setup and +6.9 ps of hold.
    * - DR-04
      - A core reset that lands on beat 1 while the registered ``pix_ready``
        still reads high makes the source count a beat that the loader
@@ -87,7 +87,7 @@ is marked so.
        cycles. The four-state reset simulation (``tests/reset_sim``). The
        idle power script (``scripts/idle_power.tcl`` with
        ``tests/idle_power``) runs one event and then 10,000 idle cycles.
-       It gives 10.21% of full load on the routed netlist of the frozen
+       It gives 10.41% of full load on the routed netlist of the frozen
        RTL with its parasitics, and gave 14.65% on the first placed
        netlist without a clock tree.
    * - DR-06
@@ -186,8 +186,8 @@ is marked so.
        8,427 um2 of SRAM), and the core at 47% and 3:2 is
        229.07 x 152.82 um.
      - First synthesis in runs: 70,755 cells at eight cells and 55,136 at
-       six, against about 50,000 planned. Full pass on the frozen RTL: die
-       231.228 x 154.98 um with 66,924 placed cells.
+       six, against about 50,000 planned. Routed base: die
+       231.228 x 154.98 um with 66,048 placed cells.
    * - DR-15
      - A workload dictionary of a few hundred words gives far less mask
        activity than a full one, so full-load power, the idle ratio and the
@@ -197,7 +197,7 @@ is marked so.
        valid masks), and the idle power check takes its full-load activity
        from that case.
      - ``workload``, and the full-load window of the idle power script.
-       Idle power is 10.21% on the routed netlist with its parasitics
+       Idle power is 10.41% on the routed netlist with its parasitics
        (estimate, typical-only SRAM model). The static IR
        drop of the routed block is 0.63% (estimate).
    * - DR-16

@@ -174,8 +174,8 @@ The ``clk_core`` pin is at the middle of each slice's south edge and the
 ``clk_ring`` pin at the west end of it. The base revision runs ``clk_core``
 at 980 ps and stepping B at 943 ps. The halo links need the ``clk_core`` of
 neighbouring slices to run at the same frequency, with their skew inside
-the halo budget above. Inside a routed slice the core skew is 63.2 ps at
-SS, 47.5 ps at TT and 38.7 ps at FF.
+the halo budget above. Inside a routed slice the core skew is 46.5 ps at
+SS, 34.5 ps at TT and 30.0 ps at FF.
 
 ``rst_core_n`` and ``rst_ring_n`` are asserted asynchronously and released
 inside the slice through a synchronizer in their own domain. A pulse of any

@@ -245,9 +245,9 @@ Ideal clocks leave out the 65 ps that the budget keeps for clock derate and
 skew, so these two stages are the ones to watch once the tree is in. Most of
 the select stage's delay was the fan-out of one tag register into the
 window selects of two matchers, which the per-matcher copy of the tag now
-removes. After routing (runs, full pass on the frozen RTL) the worst setup
-slack at SS is +29.8 ps at 943 ps in the flow's report and +53.2 ps at
-980 ps in the full sign-off, with TNS 0. Neither stage binds (the worst
+removes. After routing (runs, halo pins) the worst setup slack at SS is
++71.5 ps at 943 ps in the flow's report and +95.3 ps at 980 ps in the full
+sign-off, with TNS 0. Neither stage binds (the worst
 path is the fan-out of ``pix_valid`` into the pixel port registers), so
 the select keeps its single stage and the compare stays as it is.
 
@@ -322,9 +322,8 @@ Rounded to whole sites (0.054 um) and rows (0.27 um) the core is
 1.08 um on every side makes the die 231.228 x 154.980 um. The flow freezes
 this outline, so a later netlist does not move it. After scan insertion and
 timing repair the trial placement held 9,321 um2 of cells, 51% of the core
-with the SRAMs. The routed block (runs, full pass on the frozen RTL) has
-the same die and 66,924 placed cells of 9,911 um2, 52.8% of the core with
-the SRAMs.
+with the SRAMs. The routed block (runs, halo pins) has the same die and
+66,048 placed cells of 9,872 um2, 52.7% of the core with the SRAMs.
 
 SRAMs and channels
 ~~~~~~~~~~~~~~~~~~
@@ -575,8 +574,8 @@ of its own beside the pin, a copy of the leaf buffer of the nearest
 register on the same gated clock, so that the SRAM is clocked with its read
 register. The ring clock has a small tree of its own for the ring node.
 On the routed block our skew script (``scripts/clock_skew.tcl``, over the
-registers and SRAM clock pins) gives 63.2 ps at SS, 47.5 ps at TT and
-38.7 ps at FF, with an east-bank SRAM clock pin as the latest sink.
+registers and SRAM clock pins) gives 46.5 ps at SS, 34.5 ps at TT and
+30.0 ps at FF, with a west-bank SRAM clock pin as the latest sink.
 
 Note that the gate's clock arrives early, so the path from an enable flop to
 its gate has the tree's insertion delay less time than a leaf-to-leaf path.
@@ -661,8 +660,8 @@ with back-to-back events, and its idle activity is one event followed by
 dictionary (5,964 valid masks), so its activity stands for full load. The
 figures rest on the typical-only SRAM model and are estimates in any case.
 On the routed netlist of the frozen RTL with its parasitics the idle power
-is 10.21% of the full-load standard-cell power: 38.24 mW of standard cells
-at full load, against 2.36 mW of standard cells and 1.55 mW of SRAM leakage
+is 10.41% of the full-load standard-cell power: 38.15 mW of standard cells
+at full load, against 2.42 mW of standard cells and 1.55 mW of SRAM leakage
 in idle. The first placed netlist, without a clock tree, gave 14.65%.
 
 Resets
@@ -695,7 +694,7 @@ Stepping B
 Stepping B runs at 943 ps and is a timing ECO on the routed base database.
 Netlist function, macro placement, pins, power grid, clock gates and clock
 tree topology stay frozen. Each round is a script that may resize, swap Vt,
-buffer or move at most 3% of the instances, 2,007 of the 66,924 placed
+buffer or move at most 3% of the instances, 1,981 of the 66,048 placed
 cells of the routed base, and logs WNS, TNS and the instances that it
 touched. The result must be
 equivalent to the frozen netlist and signed off at 943 ps under the same
@@ -711,14 +710,14 @@ therefore aims at 943 ps from the start, in synthesis, placement, clock
 tree and repair, while the base is signed off at 980 ps. Stepping B then
 handles only the stragglers.
 
-The routed base (runs, full pass on the frozen RTL) has no failing endpoint
-at 943 ps in the flow's own report, with a setup WNS of +29.8 ps at SS and
-TNS 0. The first round (runs, stepping B) therefore repairs only where the
-setup slack at 943 ps is under 40 ps, which keeps stepping B about as far
-from failing as the base is at 980 ps. It swapped the threshold voltage of
-one cell on the ``pix_valid`` fan-out and raised the WNS to +44.2 ps. The
-sign-off of stepping B at 943 ps gives +50.0 ps of setup and +6.1 ps of
-hold, with nothing frozen changed.
+The routed base has no failing endpoint at 943 ps in the flow's own
+report, with a setup WNS of +71.5 ps at SS and TNS 0. A round (runs, stepping B) repairs only where the setup slack at
+943 ps is under 40 ps, which keeps stepping B about as far from failing as
+the base is at 980 ps. On the first routed base it swapped the threshold
+voltage of one cell on the ``pix_valid`` fan-out and raised the WNS from
++29.8 to +44.2 ps. The final base (runs, halo pins) has +71.5 ps, so the
+round changes nothing there, and the sign-off of stepping B at 943 ps gives
++76.8 ps of setup and +6.9 ps of hold.
 
 The round reads the base's final database and parasitics, sets the clock
 nets dont_touch, repairs setup and then hold, lets only new and changed
@@ -814,8 +813,8 @@ Flat timing across a hierarchy does not apply, because the block has one
 level. Each of these scripts must be seen to fail once on a bad input, and
 one that cannot run fails.
 
-The routed figures below come from the full pass on the frozen RTL (runs,
-full pass on the frozen RTL), at 980 ps unless a row says otherwise.
+The routed figures below come from the full pass with the halo pins facing
+output to input (runs, halo pins), at 980 ps unless a row says otherwise.
 
 .. list-table:: Targets
    :header-rows: 1
@@ -825,8 +824,8 @@ full pass on the frozen RTL), at 980 ps unless a row says otherwise.
      - Status
    * - setup at SS with OCV, hold at SS and FF
      - 980 ps base, 943 ps stepping B
-     - routed setup WNS +53.2 ps at 980 ps (full sign-off) and +29.8 ps at
-       943 ps (flow report), hold +6.1 ps at FF and +30.0 ps at SS
+     - routed setup WNS +95.3 ps at 980 ps (full sign-off) and +71.5 ps at
+       943 ps (flow report), hold +6.9 ps at FF and +13.6 ps at SS
    * - event interval
      - 256 cycles or less
      - 256 cycles (workload run)
@@ -835,13 +834,13 @@ full pass on the frozen RTL), at 980 ps unless a row says otherwise.
      - 272 cycles at ``HALO_WINDOW`` 1 (workload run), 274 at 3 (halo run)
    * - core skew
      - 80 ps or less
-     - 63.2 ps at SS, 47.5 ps at TT, 38.7 ps at FF (skew script, routed)
+     - 46.5 ps at SS, 34.5 ps at TT, 30.0 ps at FF (skew script, routed)
    * - SLVT share
      - 25% of cells or less
-     - 3.2% (SLVT script, routed)
+     - 3.1% (SLVT script, routed)
    * - idle power
      - 15% of standard-cell power at full load or less
-     - 10.21% on the routed netlist with its parasitics (estimate,
+     - 10.41% on the routed netlist with its parasitics (estimate,
        typical-only SRAM model)
    * - static IR drop
      - 3% per rail (21 mV at 0.7 V)

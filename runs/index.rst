@@ -79,7 +79,7 @@ One row per run that decided something. Timing is at the slow corner and
      - 9 at global route, 0 after detailed routing
      - 0
      - 9,911
-   * - `Stepping B, round 1 <stepping_b.rst>`_
+   * - `Stepping B, first round <stepping_b.rst>`_
      - ECO 28c1c17 on RTL 3358f3e
      - GDS, full sign-off of ``fornax_lnk_b`` with --record
      - +44.2, +50.0 (sign-off)
@@ -88,6 +88,24 @@ One row per run that decided something. Timing is at the slow corner and
      - 0
      - 0
      - 9,911
+   * - `Halo pins facing output to input <halo_pins.rst>`_
+     - RTL 3358f3e, flow b15ac9c
+     - GDS, full sign-off with --record
+     - +71.5 (943 ps), +95.3 (980 ps)
+     - 0
+     - +6.9 (FF, 980 ps)
+     - 0
+     - 0
+     - 9,872
+   * - `Stepping B on the final base <stepping_b.rst>`_
+     - RTL 3358f3e, flow b15ac9c
+     - GDS (unchanged), full sign-off of ``fornax_lnk_b`` with --record
+     - +71.5, +76.8 (sign-off)
+     - 0
+     - +6.9 (FF, 943 ps)
+     - 0
+     - 0
+     - 9,872
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision. It is written by ``signoff run --record`` and is not edited

@@ -3,34 +3,33 @@ fornax_lnk,bench_cycles_per_event,256
 fornax_lnk,bench_latency_cycles,272
 fornax_lnk,bench_sustained_end_ns,199792
 fornax_lnk,bench_sustained_start_ns,187510
-fornax_lnk,cell_area_um2,9910.8
+fornax_lnk,cell_area_um2,9872.38
 fornax_lnk,core_area_um2,35006.2
 fornax_lnk,die_area_um2,35835.7
 fornax_lnk,excepted_endpoints,970
 fornax_lnk,exceptions,13
-fornax_lnk,hold_slack_ns,0.006139
+fornax_lnk,hold_slack_ns,0.006902
 fornax_lnk,max_delays_ns,10.98
 fornax_lnk,period_ns,0.98
-fornax_lnk,power_mw,24.7079
-fornax_lnk,setup_slack_ns,0.053235
+fornax_lnk,power_mw,24.7658
+fornax_lnk,setup_slack_ns,0.095339
 fornax_lnk,synth_cells,55595
 fornax_lnk,timed_endpoints,59706
-fornax_lnk,wire_length_um,539878
+fornax_lnk,wire_length_um,543476
 fornax_lnk_b,bench_cycles_per_event,256
 fornax_lnk_b,bench_latency_cycles,272
 fornax_lnk_b,bench_sustained_end_ns,199792
 fornax_lnk_b,bench_sustained_start_ns,187510
-fornax_lnk_b,cell_area_um2,9910.8
+fornax_lnk_b,cell_area_um2,9872.38
 fornax_lnk_b,core_area_um2,35006.2
 fornax_lnk_b,die_area_um2,35835.7
-fornax_lnk_b,eco_instances_pct,0.00149423
 fornax_lnk_b,excepted_endpoints,970
 fornax_lnk_b,exceptions,13
-fornax_lnk_b,hold_slack_ns,0.006138
+fornax_lnk_b,hold_slack_ns,0.006902
 fornax_lnk_b,max_delays_ns,10.943
 fornax_lnk_b,period_ns,0.943
-fornax_lnk_b,power_mw,24.8025
-fornax_lnk_b,setup_slack_ns,0.049952
+fornax_lnk_b,power_mw,24.8624
+fornax_lnk_b,setup_slack_ns,0.076839
 fornax_lnk_b,synth_cells,55595
 fornax_lnk_b,timed_endpoints,59706
-fornax_lnk_b,wire_length_um,539882
+fornax_lnk_b,wire_length_um,543476

@@ -1,8 +1,7 @@
-Stepping B: first ECO round at 943 ps
-=====================================
+Stepping B: ECO rounds at 943 ps
+================================
 
-Stepping B takes the routed base of the frozen RTL (``runs/frozen_pass.rst``)
-to 943 ps by a script on its database, ``eco/stepping_b.tcl`` (``make
+Stepping B takes the routed base to 943 ps by a script on its database, ``eco/stepping_b.tcl`` (``make
 eco``). The round reads the base's final database with its extracted
 parasitics at both corners, times it at 943 ps, and repairs only where the
 setup slack at SS is under 40 ps or the hold slack at FF under 3 ps. Clock
@@ -11,7 +10,11 @@ only the nets of changed cells are rerouted, and the fill is put back with
 the masters the base used. A changed database then goes through the stock
 final report and GDS merge.
 
-At 943 ps the base had no failing endpoint, and a single endpoint under the
+First round
+-----------
+
+On the base of the full pass on the frozen RTL (``runs/frozen_pass.rst``),
+at 943 ps there was no failing endpoint, and a single endpoint under the
 40 ps margin, at the end of the ``pix_valid`` fan-out into the pixel port
 register's enables:
 
@@ -71,9 +74,57 @@ check except the mutant bar, which is the same RTL and bench as the base's.
      - 63.2 / 47.5 / 38.7 ps, 3.2%
      - ``make eco-checks``
 
-The round also ran once with the margin raised from 20 to 40 ps to exercise
-the repair path; at 20 ps it changes nothing, because no endpoint lies under
-it. We kept 40 ps, so that stepping B is about as far from failing at 943 ps
+Round on the final base
+-----------------------
+
+After the halo pins were turned to face output to input (``runs/halo_pins.rst``)
+the base was rebuilt, and the same round ran on it. This base has +71.5 ps
+at 943 ps, over the 40 ps margin everywhere, so the round changed nothing
+and stepping B is the base's database:
+
+.. code-block:: text
+
+   eco: round 1 at 943 ps, before, setup WNS 71.5 ps TNS 0.0 ps at slow, hold WNS 8.2 ps TNS 0.0 ps at fast
+   eco: round 1 touched 0 of 66060 instances (0.00%, at most 1981), margins 40 ps setup and 3 ps hold already met
+   eco: final DEF equals the base's
+
+The whole sign-off of ``fornax_lnk_b`` on it passed every check but three
+(``runs/signoff_full_b.txt``). The mutant bar is the base's. The frozen
+check stopped with "frozen.start is the final layout itself", because
+there is nothing to compare, and the ``eco_instances_pct`` goal needs that
+check's figures. Both stand in signoff/pending as faults of the command,
+with the DEF comparison in ``make eco`` in their place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stepping B on the final base
+     - From
+   * - Setup slack, ``func`` SS / TT / FF
+     - +76.8 / +188.6 / +240.4 ps
+     - sign-off at 943 ps
+   * - Hold slack, both modes, SS / TT / FF
+     - +13.6 / +9.4 / +6.9 ps
+     - sign-off
+   * - Setup slack, ``shift`` SS
+     - +4,838 ps
+     - sign-off
+   * - Instances touched
+     - 0
+     - round log, DEF comparison
+   * - Static IR drop, worst rail
+     - 0.63% (VSS, 4.40 mV)
+     - sign-off, ir
+   * - Power on the workload at 943 ps, TT
+     - 24.86 mW
+     - sign-off, power
+   * - Core skew SS / TT / FF, SLVT share
+     - 46.5 / 34.5 / 30.0 ps, 3.1%
+     - the base's, same layout
+
+On that first base the round also ran once with a 20 ps margin, and
+changed nothing, because no endpoint lay under it. We kept 40 ps, so that stepping B is about as far from failing at 943 ps
 as the base is at 980 ps (+53.2 ps in sign-off). The four-state reset
-simulation and the scan flush were not run again on this netlist, since the
-round changed one cell's threshold voltage and no connection.
+simulation and the scan flush were not run again on the first round's
+netlist, since it changed one cell's threshold voltage and no connection.
