@@ -86,3 +86,11 @@ The mutant bar stays missed by one. The five survivors cannot change an
 output that a run reaches in its time, and signoff/pending gives each
 reason. A draw with seed 2 catches 27 of 30. No fault copy was made for the
 stop during a sweep.
+
+One weakness of the bench was seen in passing and is left as it is. Run on
+the RTL with every register started at one, the bench reports ``pix_ready``
+high during a core reset at 0.49 ns, because ``rst_core_n`` is low from
+time 0 with no falling edge, so the reset synchronizer's asynchronous clear
+has not acted yet in the simulation, and the check has no grace cycle. The
+sign-off's gate-level runs from all ones pass, and it never runs the RTL
+from ones.
