@@ -72,8 +72,9 @@ remove_fillers
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7
 global_route -start_incremental
+# Stepping B may resize, swap Vt, buffer or move, so no gate is cloned and no buffer removed
 if {$setup_short} {
-    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -max_buffer_percent 1
+    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal -max_buffer_percent 1
 }
 if {$hold_short} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
@@ -136,6 +137,12 @@ foreach name [dict keys $base_state] {
     }
 }
 set touched [expr {$added + $removed + $resized + $moved}]
+puts [format "eco: round 1 touched %d of %d instances (%.2f%%, at most %d): %d added, %d removed, %d resized, %d moved, %d nets rerouted" \
+    $touched $instance_count [expr {100.0 * $touched / $instance_count}] $allowed \
+    $added $removed $resized $moved [dict size $changed_nets]]
+if {$touched > $allowed} {
+    utl::error FLW 981 "eco: round 1 touched more than $limit_pct% of the instances"
+}
 
 foreach net [dict values $changed_nets] {
     set wire [$net getWire]
@@ -149,12 +156,6 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env
 filler_placement [dict keys $fill_masters]
 global_connect
 
-puts [format "eco: round 1 touched %d of %d instances (%.2f%%, at most %d): %d added, %d removed, %d resized, %d moved, %d nets rerouted" \
-    $touched $instance_count [expr {100.0 * $touched / $instance_count}] $allowed \
-    $added $removed $resized $moved [dict size $changed_nets]]
-if {$touched > $allowed} {
-    utl::error FLW 981 "eco: round 1 touched more than $limit_pct% of the instances"
-}
 
 write_db $::env(ECO_RESULTS)/6_1_fill.odb
 write_sdc $::env(ECO_RESULTS)/6_1_fill.sdc
