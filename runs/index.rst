@@ -106,6 +106,15 @@ One row per run that decided something. Timing is at the slow corner and
      - 0
      - 0
      - 9,872
+   * - `Base signed off <signed_off.rst>`_
+     - RTL 3358f3e, flow b15ac9c, rebuilt at 7fe1e75
+     - GDS, full sign-off of both revisions with --record, SIGNOFF PASS for the base
+     - +71.5 (943 ps), +95.3 (980 ps), +76.8 (stepping B, sign-off)
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 9,872
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision. It is written by ``signoff run --record`` and is not edited
