@@ -116,6 +116,16 @@ One row per run that decided something. Timing is at the slow corner and
      - 0
      - 9,872
 
+   * - `Rebuild from a clean clone <signed_off.rst>`_
+     - e16d7a6
+     - GDS, ``make signoff`` from an empty build folder, SIGNOFF PASS for the base
+     - +71.5 (943 ps), +95.3 (980 ps), +76.8 (stepping B, sign-off)
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 9,872
+
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision. It is written by ``signoff run --record`` and is not edited
 by hand.

@@ -98,3 +98,27 @@ result after 6 seconds, with no tool log in its folder.
 The four-state reset simulation (RTL and netlist), the scan flush of the
 16 chains (846 shift cycles) and the idle power check passed on this
 build as well.
+
+Rebuild from a clean clone
+--------------------------
+
+``make signoff`` then ran on a fresh clone of commit e16d7a6 with an empty
+build folder and an empty home directory (49 minutes 40 seconds on 15
+cores). Synthesis, layout, stepping B, the hand-off views, the project's
+own checks and both sign-off runs came out with the same figures as
+above, to the last digit that the reports print:
+
+.. code-block:: text
+
+   SIGNOFF PASS fornax_lnk: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN fornax_lnk_b (not signed off): 27 passed; open: frozen, goals; not applicable: lock, antenna, rebuilt, levels, faults
+   clock_skew: SS, 11291 registers and 12 SRAMs, latency 279.1 to 325.6 ps, skew 46.5 ps (limit 80 ps)
+   slvt_share: 66048 cells, LVT 2732, RVT 61254, SLVT 2062, SLVT share 3.1% (limit 25%)
+   idle_power_pct 10.41
+   eco: round 1 touched 0 of 66060 instances (0.00%, at most 1981), margins 40 ps setup and 3 ps hold already met
+
+The lock check had nothing to compare in that clone, since the locked
+limits' source lies outside it. It passed in the working checkout. The
+frozen check of stepping B was run again on its own
+(``--only frozen,placement,goals``) and stopped as before with
+"frozen.start is the final layout itself".
