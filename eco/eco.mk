@@ -23,8 +23,9 @@ ECO_STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 eco: $(ECO_DIR)/final.def
 
-# A round that changes nothing leaves the base's final files as they are. The sign-off's frozen
-# check refuses a start equal to the final layout, so the DEFs are compared here instead.
+# A round that changes nothing leaves the base's final files as they are, copied unchanged. The
+# comparison below only shows that the copy is whole: the round's own count of touched instances
+# is what stands in for the sign-off's frozen check, which refuses a start equal to the final layout.
 $(ECO_DIR)/final.def: $(FLOW_DIR)/final.def eco/stepping_b.tcl eco/eco.mk
 	rm -rf $(ECO_DIR)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_DIR)/synth

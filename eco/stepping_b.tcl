@@ -156,6 +156,5 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env
 filler_placement [dict keys $fill_masters]
 global_connect
 
-
 write_db $::env(ECO_RESULTS)/6_1_fill.odb
 write_sdc $::env(ECO_RESULTS)/6_1_fill.sdc

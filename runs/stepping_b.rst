@@ -93,7 +93,9 @@ The whole sign-off of ``fornax_lnk_b`` on it passed every check but three
 check stopped with "frozen.start is the final layout itself", because
 there is nothing to compare, and the ``eco_instances_pct`` goal needs that
 check's figures. Both stand in signoff/pending as faults of the command,
-with the DEF comparison in ``make eco`` in their place.
+with the round's own count (0 touched) in their place. The DEF comparison
+in ``make eco`` compares the copied DEF with its source, so it only shows
+that the copy is whole.
 
 .. list-table::
    :header-rows: 1
