@@ -87,3 +87,8 @@ max = 256
 [[goal]]
 figure = "bench_latency_cycles"
 max = 280
+
+# Die outline at RTL freeze: 47% utilization, 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 35836
