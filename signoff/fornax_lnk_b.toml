@@ -1,7 +1,7 @@
-include = ["signoff/fornax_lnk.limits.toml", "signoff/slice.toml"]
+include = ["signoff/fornax_lnk_b.limits.toml", "signoff/slice.toml"]
 design = "design.json"
 
-# Stepping B: the timing ECO on the routed base, signed off at 943 ps under the base's limits
+# Stepping B: the timing ECO on the routed base, signed off under its own limits at 943 ps
 [vars]
 base = "build/flow"
 flow = "build/flow_b"
