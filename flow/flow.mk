@@ -49,7 +49,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins
 	flow/pdn.tcl flow/bumps.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/config.mk flow/clock_gates.tcl flow/scan_stitch.tcl
 CTS_SCRIPTS := flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl tools/tools.mk
-ROUTE_SCRIPTS := flow/route.mk
+ROUTE_SCRIPTS := flow/route.mk flow/route_margins.tcl
 FINAL_SCRIPTS := flow/final.mk flow/final_layers.tcl
 
 .PHONY: synth floorplan place cts grt route final gds views early equiv check-floorplan \
