@@ -12,7 +12,7 @@ ECO_PERIOD_PS := 943
 ECO_SETUP_MARGIN_PS ?= 40
 ECO_HOLD_MARGIN_PS ?= 3
 
-ECO_ENV = $(FLOW_ENV) CLK_CORE_PERIOD_PS=$(ECO_PERIOD_PS) BASE_RESULTS=$(abspath $(FLOW_RESULTS)) \
+ECO_ENV = $(FLOW_FILES_ENV) CLK_CORE_PERIOD_PS=$(ECO_PERIOD_PS) BASE_RESULTS=$(abspath $(FLOW_RESULTS)) \
 	ECO_RESULTS=$(abspath $(ECO_RESULTS)) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
 	ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_LIMIT_PCT=3
 ECO_STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -81,9 +81,12 @@ if {$hold_short} {
 }
 
 # Only new and resized cells may move
-foreach inst [$block getInsts] {
+proc base_master_kept {inst} {
     set name [$inst getName]
-    if {[dict exists $base_state $name] && [lindex [dict get $base_state $name] 0] eq [[$inst getMaster] getName]} {
+    return [expr {[dict exists $::base_state $name] && [lindex [dict get $::base_state $name] 0] eq [[$inst getMaster] getName]}]
+}
+foreach inst [$block getInsts] {
+    if {[base_master_kept $inst]} {
         $inst setPlacementStatus LOCKED
     }
 }
@@ -110,14 +113,16 @@ foreach inst [$block getInsts] {
         puts "eco: added $name ($master)"
     } else {
         set state [dict get $base_state $name]
-        if {[lindex $state 0] eq $master && [lrange $state 1 2] eq [$inst getLocation]} {
+        set was_resized [expr {![base_master_kept $inst]}]
+        set was_moved [expr {[lrange $state 1 2] ne [$inst getLocation]}]
+        if {!$was_resized && !$was_moved} {
             continue
         }
-        if {[lindex $state 0] ne $master} {
+        if {$was_resized} {
             incr resized
             puts "eco: resized $name from [lindex $state 0] to $master"
         }
-        if {[lrange $state 1 2] ne [$inst getLocation]} {
+        if {$was_moved} {
             incr moved
             puts "eco: moved $name from [lrange $state 1 2] to [$inst getLocation]"
         }

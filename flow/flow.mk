@@ -24,16 +24,17 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Settings that the scripts outside the stock flow read
 FAST_TIMING_LIBS := $(subst _SS_,_FF_,$(SYNTH_LIBS))
-FLOW_ENV = FLOW_HOME=$(FLOW_HOME) TIMING_LIBS="$(SYNTH_LIBS)" FAST_TIMING_LIBS="$(FAST_TIMING_LIBS)" \
+FLOW_FILES_ENV = FLOW_HOME=$(FLOW_HOME) TIMING_LIBS="$(SYNTH_LIBS)" FAST_TIMING_LIBS="$(FAST_TIMING_LIBS)" \
 	FLOW_RESULTS=$(abspath $(FLOW_RESULTS)) FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) \
-	SDC_FILE=$(CURDIR)/constraints/func.sdc CLK_CORE_PERIOD_PS=$(FLOW_PERIOD_PS)
+	SDC_FILE=$(CURDIR)/constraints/func.sdc
+FLOW_ENV = $(FLOW_FILES_ENV) CLK_CORE_PERIOD_PS=$(FLOW_PERIOD_PS)
 
 # $(call stage_timing,STAGE,PARASITICS): setup and hold of a stage at the flow's period and at
 # sign-off's
 define stage_timing
 	$(FLOW_ENV) STAGE=$(1) PARASITICS=$(2) \
 		$(call pnr_script,flow/report_timing.tcl,$(FLOW_REPORTS)/$(1)_timing_flow.log)
-	$(FLOW_ENV) STAGE=$(1) PARASITICS=$(2) CLK_CORE_PERIOD_PS= \
+	$(FLOW_FILES_ENV) STAGE=$(1) PARASITICS=$(2) CLK_CORE_PERIOD_PS= \
 		$(call pnr_script,flow/report_timing.tcl,$(FLOW_REPORTS)/$(1)_timing_signoff.log)
 	grep -h "^timing:" $(FLOW_REPORTS)/$(1)_timing_flow.log $(FLOW_REPORTS)/$(1)_timing_signoff.log
 endef
@@ -130,7 +131,7 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/route.def $(FINAL_SCRIPTS)
 # model of each corner
 VIEWS_DIR := $(FLOW_DIR)/views
 VIEW_PERIOD_PS ?=
-VIEW_ENV = $(FLOW_ENV) CLK_CORE_PERIOD_PS=$(VIEW_PERIOD_PS) VIEW_NAME=$(DESIGN_NAME)
+VIEW_ENV = $(FLOW_FILES_ENV) CLK_CORE_PERIOD_PS=$(VIEW_PERIOD_PS) VIEW_NAME=$(DESIGN_NAME)
 
 views: $(VIEWS_DIR)/$(DESIGN_NAME).lef
 
