@@ -7,10 +7,10 @@ ECO_REPORTS := $(ECO_DIR)/reports
 ECO_PERIOD_PS := 943
 
 # A round acts only where a slack at 943 ps is under its margin. 40 ps of setup keeps stepping B
-# about as far from failing as the base is at 980 ps, for a handful of instances. Hold slack is
-# already net of the 8 ps uncertainty, so 3 ps is kept on top of it.
+# about as far from failing as the base is at 980 ps, for a handful of instances. The 10 ps of
+# hold is the base's allowance for timing inside a chip top.
 ECO_SETUP_MARGIN_PS ?= 40
-ECO_HOLD_MARGIN_PS ?= 3
+ECO_HOLD_MARGIN_PS ?= 10
 
 ECO_ENV = $(FLOW_FILES_ENV) CLK_CORE_PERIOD_PS=$(ECO_PERIOD_PS) BASE_RESULTS=$(abspath $(FLOW_RESULTS)) \
 	ECO_RESULTS=$(abspath $(ECO_RESULTS)) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
