@@ -60,7 +60,7 @@ module fornax_lnk_tb;
   logic clk_ring = 1'b0;
 
   function automatic real ring_period_of(input string name);
-    // runs that load large dictionaries use a faster ring, which the specification allows
+    // runs that load large dictionaries use a ring faster than the specified 10 ns, to save time
     if (name == "workload" || name == "paced" || name == "framing" || name == "halo"
         || name == "restart" || name == "tracks" || name == "selects" || name == "registers")
       return 2.9;
@@ -2702,6 +2702,15 @@ module fornax_lnk_tb;
       audit("after a ring reset");
       check_reg(CONTROL, 16'h0001, 16'hffff, "CONTROL after a ring reset");
 
+      // Accepted dictionary writes that meet a ring reset, as in the ring_reset run at 10 ns. On this
+      // run's faster ring the reset can also land inside the core's three-cycle copy of the request.
+      // The second pass starts 12 ring cycles later, which meets each edge at another phase of the
+      // core clock.
+      set_run(0, "stop for dictionary writes");
+      for (int pass = 0; pass < 2; pass++)
+        for (int reset_edge = 2; reset_edge <= 20; reset_edge++)
+          reset_meets_word_write(reset_edge, pass);
+
       // a core reset clears registers and counters but not the dictionary
       set_run(0, "before the core reset");
       write_reg(HALO_WINDOW, 16'h3, 0, "HALO_WINDOW before the core reset");
@@ -3083,6 +3092,71 @@ module fornax_lnk_tb;
       expect_pass(header, {$urandom, $urandom}, header - 16'h0100, 5, {what, ": next packet passed on"});
     endtask
 
+    // A ring reset that acts at one edge of an accepted dictionary write, where edge 2 takes the
+    // header. The node drops the packet, and the core writes the whole word and steps DICT_ADDRESS,
+    // or does neither.
+    static task automatic reset_meets_word_write(input int reset_edge, input int pass = 0);
+      int          pointer;
+      logic [63:0] old_word;
+      logic [63:0] new_word;
+      logic [63:0] word;
+      logic [63:0] data;
+      logic [15:0] reply;
+      logic [15:0] address;
+      bit          answered;
+      string       response;
+      string       what;
+      what = $sformatf("ring reset at edge %0d of a dictionary write, pass %0d", reset_edge, pass);
+      pointer = 12'h7a0 + 32 * pass + reset_edge;
+      // both halves invalid masks, so that later events see no change
+      old_word = {16'h0b0f, 16'(reset_edge), 1'b0, 31'($urandom) | 31'h1};
+      new_word = {16'h0a0f, 16'(reset_edge), 1'b0, 31'($urandom) | 31'h1};
+      write_word(pointer, old_word, 0, 0, {what, ": word before"});
+      write_reg(DICT_ADDRESS, 16'(pointer), 0, {what, ": DICT_ADDRESS"});
+      ring_flush({what, ": before"});
+      wait_ring(12 * pass);
+
+      fork
+        ring_put(header_of(0, 0, 1, 0, 0, DICT_WORD), new_word);
+        begin
+          wait_ring(reset_edge - 1);
+          #0.3;
+          rst_ring_n = 1'b0;
+          wait_ring(1 + reset_edge % 3);
+          #0.3;
+          rst_ring_n = 1'b1;
+        end
+      join
+      wait_ring(60);
+
+      // a response may have left before the reset
+      answered = 0;
+      while (rx_header.size() > 0) begin
+        reply = rx_header.pop_front();
+        data  = rx_data.pop_front();
+        void'(rx_cycle.pop_front());
+        if (!answered && reply === header_of(1, 0, 1, 0, 0, DICT_WORD) && data === new_word)
+          answered = 1;
+        else
+          fail($sformatf("%s: packet %h %h came back", what, reply, data));
+      end
+
+      // whole word and address step, or neither
+      read_reg(DICT_ADDRESS, address, 0, {what, ": DICT_ADDRESS"});
+      dict_pointer = int'(address);
+      read_word(pointer, word, {what, ": read-back"});
+      response = answered ? "answered" : "no response";
+      if (address == 16'(pointer + 1) && word === new_word)
+        info($sformatf("%s: written, %s", what, response));
+      else if (address == 16'(pointer) && word === old_word && !answered)
+        info($sformatf("%s: not written, %s", what, response));
+      else
+        fail($sformatf("%s: DICT_ADDRESS %h, word %h, old %h, new %h, %s", what, address, word,
+                       old_word, new_word, response));
+      shadow[pointer] = word;
+      check_counter(REFUSED, expect_refused, {what, ": REFUSED"});
+    endtask
+
     // ring reset in mid-traffic
     static task automatic run_ring_reset();
       logic [15:0] value;
@@ -3196,6 +3270,11 @@ module fornax_lnk_tb;
         fail("bench: the events ran out before the last cut packet");
       wait_drained("ring reset traffic");
       set_run(0, "ring reset stop");
+      check_quiet_status("ring reset stop");
+
+      // accepted dictionary writes, from the header to the response
+      for (int reset_edge = 2; reset_edge <= 20; reset_edge++)
+        reset_meets_word_write(reset_edge);
       check_quiet_status("ring reset end");
       audit("ring reset end");
     endtask
