@@ -21,3 +21,43 @@ sdc = ["constraints/shift.sdc"]
 # Power comes from the workload run with the ring clock at its signed-off 10 ns
 [power]
 workload = "test=workload +ring_ns=10"
+
+# Bad inputs that the project's own checks must still catch. The layout faults edit a copy of the
+# built files, so only the check runs again.
+[[fault]]
+name = "unreset_run"
+patch = "tests/faults/unreset_run.patch"
+command = "make reset-sim"
+says = "RESET FAIL"
+needs = ["build/flow/synth/fornax_lnk.v"]
+
+[[fault]]
+name = "slvt_everywhere"
+build = "sh tests/faults/slvt_everywhere.sh build/flow/final.def"
+command = "make -o build/flow/final.def check-slvt"
+says = "slvt_share: FAIL"
+needs = ["build/flow/final.def"]
+
+[[fault]]
+name = "split_clock_vt"
+build = "sh tests/faults/split_clock_vt.sh build/flow/final.def"
+command = "make -o build/flow/final.def check-skew"
+says = "clock_skew: FAIL"
+needs = ["build/flow/final.def"]
+release = true
+
+[[fault]]
+name = "cut_scan_chain"
+build = "sh tests/faults/cut_scan_chain.sh build/flow/results/asap7/fornax_lnk/base/6_final.v"
+command = "make scan-sim"
+says = "SCAN FAIL"
+needs = ["build/flow/results/asap7/fornax_lnk/base/6_final.v"]
+release = true
+
+[[fault]]
+name = "ungated_clocks"
+build = "sh tests/faults/ungated_clocks.sh build/flow/results/asap7/fornax_lnk/base/6_final.v"
+command = "make idle-power"
+says = "idle_power: FAIL"
+needs = ["build/flow/results/asap7/fornax_lnk/base/6_final.v", "build/flow/results/asap7/fornax_lnk/base/6_final.spef"]
+release = true
