@@ -1,6 +1,9 @@
 include = ["signoff/fornax_lnk.limits.toml", "signoff/slice.toml"]
 design = "design.json"
 
+# The bench's mutant runs and the layout's decks take longer on a loaded machine
+patience = 3
+
 # The layout flow's folder; another build is judged with -D flow=build/NAME
 [vars]
 flow = "build/flow"
