@@ -24,6 +24,7 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Settings that the scripts outside the stock flow read
 FAST_TIMING_LIBS := $(subst _SS_,_FF_,$(SYNTH_LIBS))
+TYPICAL_TIMING_LIBS := $(subst _SS_,_TT_,$(SYNTH_LIBS))
 FLOW_FILES_ENV = FLOW_HOME=$(FLOW_HOME) TIMING_LIBS="$(SYNTH_LIBS)" FAST_TIMING_LIBS="$(FAST_TIMING_LIBS)" \
 	FLOW_RESULTS=$(abspath $(FLOW_RESULTS)) FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) \
 	SDC_FILE=$(CURDIR)/constraints/func.sdc
@@ -144,6 +145,9 @@ $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(FLOW_DIR)/final.def flow/write_views.tcl cons
 	$(VIEW_ENV) VIEW=liberty VIEW_LIBS="$(SYNTH_LIBS)" VIEW_SDC=$(abspath $(VIEWS_DIR))/func_without_drivers.sdc \
 		VIEW_OUT=$(abspath $(VIEWS_DIR))/$(DESIGN_NAME)_slow.lib \
 		$(call pnr_script,flow/write_views.tcl,$(VIEWS_DIR)/liberty_slow.log)
+	$(VIEW_ENV) VIEW=liberty VIEW_LIBS="$(TYPICAL_TIMING_LIBS)" VIEW_SDC=$(abspath $(VIEWS_DIR))/func_without_drivers.sdc \
+		VIEW_OUT=$(abspath $(VIEWS_DIR))/$(DESIGN_NAME)_typical.lib \
+		$(call pnr_script,flow/write_views.tcl,$(VIEWS_DIR)/liberty_typical.log)
 	$(VIEW_ENV) VIEW=liberty VIEW_LIBS="$(FAST_TIMING_LIBS)" VIEW_SDC=$(abspath $(VIEWS_DIR))/func_without_drivers.sdc \
 		VIEW_OUT=$(abspath $(VIEWS_DIR))/$(DESIGN_NAME)_fast.lib \
 		$(call pnr_script,flow/write_views.tcl,$(VIEWS_DIR)/liberty_fast.log)
