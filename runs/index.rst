@@ -126,6 +126,25 @@ One row per run that decided something. Timing is at the slow corner and
      - 0
      - 9,872
 
+   * - `Hold allowance, trial build <hold_allowance.rst>`_
+     - ebef957 (route hold margin)
+     - GDS, sign-off of slack, electrical and clocks
+     - +72.5 (943 ps), +95.7 (980 ps, sign-off)
+     - 0
+     - +14.4 (FF, sign-off)
+     - 0
+     - not run
+     - 
+   * - `Closure run <closure.rst>`_
+     - f9b2046
+     - GDS, ``make signoff`` from an empty build folder, SIGNOFF PASS for the base
+     - +72.5 (943 ps), +95.7 (980 ps), +77.2 (stepping B, sign-off)
+     - 0
+     - +14.4 (FF)
+     - 0
+     - 0
+     - 10,006
+
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision. It is written by ``signoff run --record`` and is not edited
 by hand.

@@ -3,19 +3,19 @@ fornax_lnk,bench_cycles_per_event,256
 fornax_lnk,bench_latency_cycles,272
 fornax_lnk,bench_sustained_end_ns,199792
 fornax_lnk,bench_sustained_start_ns,187510
-fornax_lnk,cell_area_um2,9872.38
+fornax_lnk,cell_area_um2,10005.5
 fornax_lnk,core_area_um2,35006.2
 fornax_lnk,die_area_um2,35835.7
 fornax_lnk,excepted_endpoints,970
 fornax_lnk,exceptions,13
-fornax_lnk,hold_slack_ns,0.006902
+fornax_lnk,hold_slack_ns,0.014373
 fornax_lnk,max_delays_ns,10.98
 fornax_lnk,period_ns,0.98
-fornax_lnk,power_mw,24.7658
-fornax_lnk,setup_slack_ns,0.095339
+fornax_lnk,power_mw,24.776
+fornax_lnk,setup_slack_ns,0.095709
 fornax_lnk,synth_cells,55595
 fornax_lnk,timed_endpoints,59706
-fornax_lnk,wire_length_um,543476
+fornax_lnk,wire_length_um,544497
 fornax_lnk_b,bench_cycles_per_event,256
 fornax_lnk_b,bench_latency_cycles,272
 fornax_lnk_b,bench_sustained_end_ns,199792

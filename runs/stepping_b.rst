@@ -130,3 +130,28 @@ changed nothing, because no endpoint lay under it. We kept 40 ps, so that steppi
 as the base is at 980 ps (+53.2 ps in sign-off). The four-state reset
 simulation and the scan flush were not run again on the first round's
 netlist, since it changed one cell's threshold voltage and no connection.
+
+Own limits, on the base of the closure run
+------------------------------------------
+
+Stepping B is now judged under its own limits file, the base's with
+``clk_core`` at 0.943 ns in ``func`` and nothing else changed. Its database
+is the base's, because the base of the closure run (``runs/closure.rst``)
+already keeps +77.2 ps of setup at 943 ps in sign-off, and +72.5 ps in the
+round's own timing, over the 40 ps margin:
+
+.. code-block:: text
+
+   eco: round 1 at 943 ps, before, setup WNS 72.5 ps TNS 0.0 ps at slow, hold WNS 14.6 ps TNS 0.0 ps at fast
+   eco: round 1 touched 0 of 67837 instances (0.00%, at most 2035), margins 40 ps setup and 10 ps hold already met
+   SIGNOFF OPEN fornax_lnk_b (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults
+
+Every check of its run passed but the frozen check and the
+``eco_instances_pct`` goal, which stay open as faults of the command:
+lock, placement, size, design, structure, grid, macros, bench, crossings,
+coverage, equiv, parasitics, electrical, slack, corners, rtl, lvs,
+gatesim, routing, drc, power, mutants, constrained, exceptions, clocks,
+sdc, ir and record (``runs/signoff_full_b.txt``). Setup slack at 943 ps
+is +77.2 / +186.5 / +242.5 ps at SS / TT / FF in ``func``, and hold slack
++33.9 / +22.2 / +14.4 ps in both modes, the base's. The round's hold
+margin is now 10 ps, the base's allowance for a chip top.
