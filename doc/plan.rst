@@ -258,9 +258,13 @@ side there. At the fast corner the SRAM inputs need 50 ps of hold against
 about 51 ps of clock-to-output from the driving flops, which leaves -7 ps
 after the 8 ps hold uncertainty, so these inputs need hold buffers. The same
 holds for the short hops between mask stages, and the repair after the
-clock tree works to a hold margin of 15 ps at the fast corner for them. On
-the routed block the worst hold slack in the full sign-off is +7.7 ps at
-the fast corner.
+clock tree works to a hold margin of 15 ps at the fast corner for them.
+The repair at global route keeps 22 ps, because detailed routing takes 3
+to 4 ps from the shortest scan hops, and the port budgets of the scan and
+ring inputs count from the routed clock in sign-off (runs, hold allowance).
+On the routed block of the closure run the worst hold slack in the full
+sign-off is +14.4 ps at the fast corner, which leaves a chip top 14.4 ps
+for flat timing across the block's edge.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -320,10 +324,12 @@ At 47% utilization the core needs (8,015 + 8,427) / 0.47 = 34,983 um2. At
 Rounded to whole sites (0.054 um) and rows (0.27 um) the core is
 229.068 x 152.820 um, 4,242 sites by 566 rows, at 47.0%. A margin of
 1.08 um on every side makes the die 231.228 x 154.980 um. The flow freezes
-this outline, so a later netlist does not move it. After scan insertion and
-timing repair the trial placement held 9,321 um2 of cells, 51% of the core
-with the SRAMs. The routed block (runs, halo pins) has the same die and
-66,048 placed cells of 9,872 um2, 52.7% of the core with the SRAMs.
+this outline, so a later netlist does not move it, and the sign-off limits
+hold its area, 35,836 um2, as a goal. After scan insertion and timing
+repair the trial placement held 9,321 um2 of cells, 51% of the core with
+the SRAMs. The routed block of the closure run (runs, closure run) has the
+same die, 35,836 um2 in sign-off, and 67,825 placed cells of 10,006 um2,
+52.7% of the core with the SRAMs.
 
 SRAMs and channels
 ~~~~~~~~~~~~~~~~~~
@@ -574,8 +580,9 @@ of its own beside the pin, a copy of the leaf buffer of the nearest
 register on the same gated clock, so that the SRAM is clocked with its read
 register. The ring clock has a small tree of its own for the ring node.
 On the routed block our skew script (``scripts/clock_skew.tcl``, over the
-registers and SRAM clock pins) gives 46.5 ps at SS, 34.5 ps at TT and
-30.0 ps at FF, with a west-bank SRAM clock pin as the latest sink.
+registers and SRAM clock pins) gives 45.9 ps at SS, 35.6 ps at TT and
+31.5 ps at FF in the closure run, with an SRAM clock pin as the latest
+sink.
 
 Note that the gate's clock arrives early, so the path from an enable flop to
 its gate has the tree's insertion delay less time than a leaf-to-leaf path.
@@ -659,10 +666,10 @@ with back-to-back events, and its idle activity is one event followed by
 10,000 idle cycles. The workload case fills all 3,072 words of the
 dictionary (5,964 valid masks), so its activity stands for full load. The
 figures rest on the typical-only SRAM model and are estimates in any case.
-On the routed netlist of the frozen RTL with its parasitics the idle power
-is 10.41% of the full-load standard-cell power: 38.15 mW of standard cells
-at full load, against 2.42 mW of standard cells and 1.55 mW of SRAM leakage
-in idle. The first placed netlist, without a clock tree, gave 14.65%.
+On the routed netlist of the closure run with its parasitics the idle
+power is 10.32% of the full-load standard-cell power: 38.50 mW of standard
+cells at full load, against 2.43 mW of standard cells and 1.55 mW of SRAM
+leakage in idle. The first placed netlist, without a clock tree, gave 14.65%.
 
 Resets
 ------
@@ -711,13 +718,13 @@ tree and repair, while the base is signed off at 980 ps. Stepping B then
 handles only the stragglers.
 
 The routed base has no failing endpoint at 943 ps in the flow's own
-report, with a setup WNS of +71.5 ps at SS and TNS 0. A round (runs, stepping B) repairs only where the setup slack at
+report, with a setup WNS of +72.5 ps at SS and TNS 0 (closure run). A round (runs, stepping B) repairs only where the setup slack at
 943 ps is under 40 ps, which keeps stepping B about as far from failing as
 the base is at 980 ps. On the first routed base it swapped the threshold
 voltage of one cell on the ``pix_valid`` fan-out and raised the WNS from
-+29.8 to +44.2 ps. The final base (runs, halo pins) has +71.5 ps, so the
-round changes nothing there, and the sign-off of stepping B at 943 ps gives
-+76.8 ps of setup and +6.9 ps of hold.
++29.8 to +44.2 ps. The base of the closure run has +72.5 ps, so the round
+changes nothing there, and the sign-off of stepping B at 943 ps gives
++77.2 ps of setup and +14.4 ps of hold.
 
 The round reads the base's final database and parasitics, sets the clock
 nets dont_touch, repairs setup and then hold, lets only new and changed
@@ -813,8 +820,8 @@ Flat timing across a hierarchy does not apply, because the block has one
 level. Each of these scripts must be seen to fail once on a bad input, and
 one that cannot run fails.
 
-The routed figures below come from the full pass with the halo pins facing
-output to input (runs, halo pins), at 980 ps unless a row says otherwise.
+The routed figures below come from the closure run (runs, closure run), at
+980 ps unless a row says otherwise.
 
 .. list-table:: Targets
    :header-rows: 1
@@ -824,8 +831,9 @@ output to input (runs, halo pins), at 980 ps unless a row says otherwise.
      - Status
    * - setup at SS with OCV, hold at SS and FF
      - 980 ps base, 943 ps stepping B
-     - routed setup WNS +95.3 ps at 980 ps (full sign-off) and +71.5 ps at
-       943 ps (flow report), hold +6.9 ps at FF and +13.6 ps at SS
+     - routed setup WNS +95.7 ps at 980 ps (full sign-off), +72.5 ps at
+       943 ps (flow report) and +77.2 ps at 943 ps (stepping B sign-off),
+       hold +14.4 ps at FF and +33.9 ps at SS
    * - event interval
      - 256 cycles or less
      - 256 cycles (workload run)
@@ -834,17 +842,17 @@ output to input (runs, halo pins), at 980 ps unless a row says otherwise.
      - 272 cycles at ``HALO_WINDOW`` 1 (workload run), 274 at 3 (halo run)
    * - core skew
      - 80 ps or less
-     - 46.5 ps at SS, 34.5 ps at TT, 30.0 ps at FF (skew script, routed)
+     - 45.9 ps at SS, 35.6 ps at TT, 31.5 ps at FF (skew script, routed)
    * - SLVT share
      - 25% of cells or less
-     - 3.1% (SLVT script, routed)
+     - 3.0% (SLVT script, routed)
    * - idle power
      - 15% of standard-cell power at full load or less
-     - 10.41% on the routed netlist with its parasitics (estimate,
+     - 10.32% on the routed netlist with its parasitics (estimate,
        typical-only SRAM model)
    * - static IR drop
      - 3% per rail (21 mV at 0.7 V)
-     - 0.63% (4.39 mV) in the full sign-off (estimate)
+     - 0.63% (4.40 mV) in the full sign-off (estimate)
 
 CI runs the command on the lock, the design and the bench, the flow through
 global placement with an equivalence check of its last netlist against the
