@@ -97,28 +97,50 @@ bit ``i`` of an output connects to bit ``i`` of the neighbour's input:
   neighbour.
 
 The halo pins lie on M4 at the south end of the west and east edges, below
-the SRAM banks. Positions count from the south, about 0.42 um apart, from
-3.28 um to 23.77 um above the die's south edge, at the same heights on both
-edges. The layout's LEF gives the exact coordinates.
+the SRAM banks, 50 on each edge. Positions count from the south, 0.384 or
+0.432 um apart on the M4 track grid, from 3.276 um to 23.772 um above the
+die's south edge, at the same heights on both edges. Position ``1 + i``
+carries bit ``i`` of the first bus of an edge and position ``26 + i`` bit
+``i`` of the second. The abstract LEF (see Hand-off views) gives the exact
+coordinates.
 
 .. list-table::
    :header-rows: 1
 
    * - Position
+     - Centre height (um)
      - West edge
+     - Dir
      - East edge
+     - Dir
    * - 0
+     - 3.276
      - ``halo_w_in_valid``
+     - in
      - ``halo_e_out_valid``
-   * - 1 to 24
-     - ``halo_w_in_data[0]`` to ``[23]``
-     - ``halo_e_out_data[0]`` to ``[23]``
+     - out
+   * - ``1 + i`` (1 to 24)
+     - 3.708 to 13.308
+     - ``halo_w_in_data[i]``
+     - in
+     - ``halo_e_out_data[i]``
+     - out
    * - 25
+     - 13.740
      - ``halo_w_out_valid``
+     - out
      - ``halo_e_in_valid``
-   * - 26 to 49
-     - ``halo_w_out_data[0]`` to ``[23]``
-     - ``halo_e_in_data[0]`` to ``[23]``
+     - in
+   * - ``26 + i`` (26 to 49)
+     - 14.172 to 23.772
+     - ``halo_w_out_data[i]``
+     - out
+     - ``halo_e_in_data[i]``
+     - in
+
+The order, the bits and the directions were checked against the flow's pin
+placement script and against the pins of the routed base layout, which
+agree pin by pin on both edges.
 
 Where two slices are placed side by side at the same height, every output
 pin faces the input pin that it drives, so each link is a straight wire
@@ -174,8 +196,8 @@ The ``clk_core`` pin is at the middle of each slice's south edge and the
 ``clk_ring`` pin at the west end of it. The base revision runs ``clk_core``
 at 980 ps and stepping B at 943 ps. The halo links need the ``clk_core`` of
 neighbouring slices to run at the same frequency, with their skew inside
-the halo budget above. Inside a routed slice the core skew is 46.5 ps at
-SS, 34.5 ps at TT and 30.0 ps at FF.
+the halo budget above. Inside a routed slice the core skew is 45.9 ps at
+SS, 35.6 ps at TT and 31.5 ps at FF (the Fornax-LNK closure run).
 
 ``rst_core_n`` and ``rst_ring_n`` are asserted asynchronously and released
 inside the slice through a synchronizer in their own domain. A pulse of any
@@ -201,6 +223,322 @@ is not taken. The outcome of a ring access that meets either reset is
 stated in the Fornax-LNK interface specification, Configuration ring and
 Resets.
 
+Insertion delay and hold
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing models of the block are written with the routed clock trees
+propagated and no source latency, so their clock-to-output, setup and
+hold arcs at each corner already include the insertion delay from the
+``clk_core`` and ``clk_ring`` pins to the registers. Hold at the ports is
+checked at the slow and the fast corner against minimum input and output
+delays of zero and the 8 ps hold uncertainty of the constraints.
+
+A chip tree that balances the slices needs the insertion delay of each
+clock. The table gives the mean arrival at the registers, from the pin, in
+the sign-off of the routed base (the Fornax-LNK closure run). The port
+budgets count from a register at this mean arrival. Stepping B has the
+same trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk_core``, mean
+     - 288.1
+     - 205.1
+     - 158.4
+   * - ``clk_core``, earliest to latest sink
+     - 279.1 to 325.0
+     - 196.2 to 231.8
+     - 148.5 to 180.0
+   * - ``clk_ring``, mean
+     - 143.1
+     - 102.7
+     - 79.9
+
+Every hold check inside the block closes with at least 14.4 ps beyond the
+8 ps hold uncertainty, at the fast corner in both modes, and 33.9 ps at
+the slow corner. Flat timing of a block inside a chip top has read hold 4
+to 6 ps worse than the block alone, so this allowance covers that with
+about 8 ps to spare.
+
+Port budgets
+------------
+
+The constraints give the external delay of every port as a share of its
+clock's period. The delays are counted from the clock at the register
+whose arrival lies nearest the mean arrival of the block's clock tree, not
+from the clock pin. A neighbour or host meets them when its own registers
+are clocked at that mean arrival, which a chip clock tree gives when it
+balances the slices' registers rather than their clock pins. The minimum
+input and output delays are zero. Every input is driven by a
+``BUFx2_ASAP7_75t_R`` and every output is loaded with 4 fF. The maximum
+delays are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - Functional mode
+     - Shift mode
+   * - ``pix_data``, ``pix_valid``, ``pix_last``
+     - in
+     - ``clk_core``
+     - 50%, 490 ps (471.5 ps in stepping B)
+     - 40%, 4,000 ps
+   * - ``pix_ready``
+     - out
+     - ``clk_core``
+     - 50%, 490 ps (471.5 ps)
+     - 40%, 4,000 ps
+   * - ``trk_data``, ``trk_valid``
+     - out
+     - ``clk_core``
+     - 45%, 441 ps (424.35 ps)
+     - 40%, 4,000 ps
+   * - ``halo_w_in_*``, ``halo_e_in_*``
+     - in
+     - ``clk_core``
+     - 40%, 392 ps (377.2 ps)
+     - 40%, 4,000 ps
+   * - ``halo_w_out_*``, ``halo_e_out_*``
+     - out
+     - ``clk_core``
+     - 40%, 392 ps (377.2 ps)
+     - 40%, 4,000 ps
+   * - ``scan_en``, ``scan_in``
+     - in
+     - ``clk_core``
+     - 40%, 392 ps (377.2 ps), ``scan_en`` held at 0
+     - 40%, 4,000 ps
+   * - ``scan_out``
+     - out
+     - ``clk_core``
+     - 40%, 392 ps (377.2 ps)
+     - 40%, 4,000 ps
+   * - ``ring_in_*``
+     - in
+     - ``clk_ring``
+     - 40%, 4,000 ps
+     - 40%, 4,000 ps
+   * - ``ring_out_*``
+     - out
+     - ``clk_ring``
+     - 40%, 4,000 ps
+     - 40%, 4,000 ps
+
+The resets have no input delay. Their assertion must reach every flop
+within one core period in the functional mode (980 ps, or 943 ps in
+stepping B) and within one shift period of 10 ns in the shift mode,
+counted without clock latency. Their release is retimed inside the block,
+so removal is not checked at the pins.
+
+Placement and power
+-------------------
+
+The block is 231.228 x 154.980 um, with its long edges north and south,
+and the twelve SRAMs stand in its north-west and north-east corners (the
+Fornax-LNK plan, SRAMs and channels). Pins on the north and south edges
+are on M5, and pins on the west and east edges on M4, every group at least
+2 um from the corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Placement
+   * - north
+     - ``pix_data``, ``pix_valid``, ``pix_last``, ``pix_ready``
+     - 259
+     - ``pix_data`` pins 0 to 170 over the cell columns between the banks,
+       pins 171 to 255 (unused) over the east bank, and the three
+       handshake pins in the middle
+   * - south
+     - ``trk_data``
+     - 144
+     - each cell's 24 pins under its own column
+   * - south, middle
+     - ``rst_core_n``, ``clk_core``, ``trk_valid``
+     - 3
+     - between the tracks of cells 3 and 4
+   * - south, west end
+     - ``clk_ring``, ``rst_ring_n``, ``ring_in_*``, ``ring_out_*``
+     - 36
+     - below the west bank
+   * - south, east end
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 33
+     - below the east bank
+   * - west, south end
+     - ``halo_w_*``
+     - 50
+     - below the west bank, see Halo pin order
+   * - east, south end
+     - ``halo_e_*``
+     - 50
+     - below the east bank, see Halo pin order
+
+The abstract LEF blocks every layer from M1 to M9 over the whole outline,
+so no chip wire can be routed across the block.
+
+The block has one supply, ``VDD``, and its ground ``VSS``. Their pins are
+the pieces of the block's M9 straps (1.6 um wide, on a 10.8 um pitch) that
+lie under the chip's bumps, and the grid is fed there alone. The static IR
+analysis assumes this bump pattern:
+
+* Each rail's bumps are 16 um square pads on a 50 um grid, and the VSS grid
+  is offset from the VDD grid by 25 um in both directions.
+* The first VDD pad is centred 13.58 um from the die's west and south
+  edges, and the first VSS pad 38.58 um from them.
+* That gives 15 VDD pads (five columns of three) and 12 VSS pads (four
+  columns of three), and 27 VDD and 21 VSS pin shapes on the straps under
+  them.
+* The analysis feeds each pin shape at three points on its centre line,
+  level with the pad centre and 7 um north and south of it, and draws
+  1.6 mW for each SRAM.
+
+On this pattern the largest static drop in the routed block is 4.39 mV on
+VSS, 0.63% of the supply. The figure holds only for bumps at these points,
+and the drop inside the block adds to whatever the chip loses ahead of the
+pins. The grid inside the block is described in the Fornax-LNK plan, Power
+grid.
+
+Scan
+----
+
+The block has sixteen scan chains. Chain ``k`` runs from ``scan_in[k]`` to
+``scan_out[k]``, and while ``scan_en`` is high every chain shifts on the
+rising edges of ``clk_core`` and ``clk_ring``, with every clock gate held
+open. In the functional mode ``scan_en`` must be held at 0. Every flop is
+on a chain except the stages of the synchronizers and reset synchronizers.
+The scan pins sit at the east end of the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops per chain
+     - Lockup latches
+     - Output
+   * - 0
+     - 718
+     - 2
+     - not inverted
+   * - 1 to 7
+     - 718
+     - 0
+     - not inverted
+   * - 8 to 15
+     - 717
+     - 0
+     - inverted
+
+The chain lengths come from the scan flush of the routed netlist, which
+shifted a pattern through every chain without error. The ASAP7 scan flop
+has only an inverting output, so a chain of an even number of flops
+returns its input and a chain of an odd number returns its complement. A
+full load takes 718 shift cycles, 7.18 us at 100 MHz.
+
+The chains are stitched by location after placement. The core is cut into
+sixteen vertical strips from west to east, chain 0 westmost, and each chain
+runs up the west half of its strip and back down the east half, so that
+both of its ends lie at the south edge. Chain 0 also carries the 193 flops
+of the ring node, clocked by ``clk_ring``, as a segment after its first
+flop, entered through a lockup latch on ``clk_core`` and left through one
+on ``clk_ring``. Because the order follows the layout, it is taken from the
+routed netlist, never from the RTL, in which ``scan_out`` is 0 and
+``scan_in`` is unused.
+
+The shift mode's constraints clock ``clk_core`` and ``clk_ring`` at 10 ns
+(100 MHz) each, with the same uncertainties and derates as the functional
+mode, and give every port, scan or functional, 40% of the period. They
+keep the two clocks asynchronous, bound every path between them by one
+shift period and check no hold between them, because the lockup latches
+give the chain half a period of hold at each change of clock. That holds
+when the tester drives both clocks from one source, so that they rise
+together, as the shift simulation does. ``scan_en`` is not held at a
+constant in this mode, so the capture paths are timed at 10 ns too.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the base revision from its final layout
+into ``build/flow/views``, at 980 ps. ``make eco-views`` builds the
+stepping B database if it is missing and writes the same views of it into
+``build/flow_b/views``, at 943 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Base (``make views``)
+     - Stepping B (``make eco-views``)
+   * - Gate-level netlist
+     - ``build/flow/views/fornax_lnk.v``
+     - ``build/flow_b/views/fornax_lnk.v``
+   * - Parasitics
+     - ``build/flow/views/fornax_lnk.spef``
+     - ``build/flow_b/views/fornax_lnk.spef``
+   * - GDS
+     - ``build/flow/views/fornax_lnk.gds``
+     - ``build/flow_b/views/fornax_lnk.gds``
+   * - Abstract LEF
+     - ``build/flow/views/fornax_lnk.lef``
+     - ``build/flow_b/views/fornax_lnk.lef``
+   * - Timing model, SS (0.63 V, 100 C)
+     - ``build/flow/views/fornax_lnk_slow.lib``
+     - ``build/flow_b/views/fornax_lnk_slow.lib``
+   * - Timing model, TT (0.70 V, 25 C)
+     - ``build/flow/views/fornax_lnk_typical.lib``
+     - ``build/flow_b/views/fornax_lnk_typical.lib``
+   * - Timing model, FF (0.77 V, 0 C)
+     - ``build/flow/views/fornax_lnk_fast.lib``
+     - ``build/flow_b/views/fornax_lnk_fast.lib``
+   * - Constraints, functional mode
+     - ``build/flow/views/fornax_lnk_func.sdc``
+     - ``build/flow_b/views/fornax_lnk_func.sdc``
+   * - Constraints, shift mode
+     - ``build/flow/views/fornax_lnk_shift.sdc``
+     - ``build/flow_b/views/fornax_lnk_shift.sdc``
+
+The netlist is the routed one, with the clock trees, the repair buffers
+and the stitched scan chains. The SPEF comes from one extraction with the
+platform's single set of rules, and it serves every corner. The abstract
+LEF gives the outline, the signal pins and the M9 supply pins.
+
+Each timing model is written in a session of its own, because with
+several corners loaded the fast model would get the slow clock-to-output. It is
+written from the routed parasitics and from the functional constraints
+with their driving cells removed, since a driving cell would add its delay
+to every arc from an input. That copy of the constraints stays in the
+folder as ``func_without_drivers.sdc``. No timing model is written for the
+shift mode.
+
+The two constraint files are the mode's constraints as read on the routed
+block and written out again, so the clocks are propagated and each port
+delay names the register clock pin of this layout that it is counted
+from. The driving cells and loads stay in them.
+
+The views rest on the platform's SRAM model as follows:
+
+* The netlist and the SPEF are built around the SRAM abstract's footprint,
+  pins and blockages, and hold for a production memory with the same
+  footprint and pins.
+* The GDS places the twelve SRAMs as references to ``fakeram_256x64`` but
+  does not define that cell, because the platform has no layout for it.
+  The memory's layout must be merged in under that name.
+* The three timing models were written with the SRAM's typical-only
+  timing. No port arc passes through an SRAM, because every port is
+  registered at the pins, but the internal timing that the models take as
+  met, the SRAM paths included, is an estimate (see SRAM estimates).
+
 SRAM estimates
 --------------
 
@@ -214,9 +552,8 @@ that rest on it are estimates:
 * The SRAM read and write paths, and hold at the SRAM inputs at the fast
   corner.
 * The idle power, in which the twelve SRAMs' 1.55 mW of leakage counts
-  against 15% of the full-load standard-cell power. It is 14.65% on the
-  placed netlist without a clock tree, and not yet measured on the routed
-  netlist.
+  against 15% of the full-load standard-cell power. It is 10.32% on the
+  routed netlist with its parasitics.
 * The static IR drop near the two SRAM corners, 0.63% of the supply on the
   routed slice.
 

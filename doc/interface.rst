@@ -402,8 +402,9 @@ except in these cases:
      - same
    * - request, not broadcast, hop count 0
      - performed, then sent on as a response: response bit set, error bit
-       from the core, data words are the read data (for a read, a
-       register's value in bits 15:0 and zeros above) or the written data
+       from the core, data words are the read data (a register's value in
+       bits 15:0 and zeros above, or the whole ``DICT_WORD``) or the
+       written data
      - sent on as a response with the error bit set, not performed
    * - broadcast write
      - performed, then sent on with the error bit ORed with the core's
@@ -424,7 +425,9 @@ or a cut packet.
 In a response to a performed request the header has the response bit set,
 the core's error bit in place of the incoming one, and hop count 0. A
 performed broadcast write stays a request, with the core's error bit ORed
-into the header. A refused read returns zero data.
+into the header. A read that the core refuses returns zero data, while a
+packet that a node passes on without performing it keeps the data words
+that it arrived with.
 
 The ring node hands each access to the core over a four-phase handshake:
 request up, acknowledge up, request down, acknowledge down. The core performs
@@ -449,79 +452,149 @@ Registers
 
 Registers are 16 bits wide, in the core clock domain. A read of an unknown
 address, or a write to an unknown or read-only one, returns the error bit
-and changes nothing. Counters are 32 bits, with the low half at the even
-address: a read of the low half returns bits 15:0 and captures bits 31:16,
-which a later read of the high half returns. Counters wrap, and only a core reset clears them.
+and changes nothing. Every address that the table does not list is unknown
+(0x03, 0x05, 0x07 to 0x0F and 0x1C to 0xFF). Counters are 32 bits, with the
+low half at the even address: a read of the low half returns bits 15:0 and
+captures bits 31:16, which a later read of the high half returns. Counters
+wrap, and only a core reset clears them.
+
+In the access column, R is read only, R/W is read and write, and W is a
+bit that acts when it is written with 1 and reads 0. The addresses, bit
+ranges, reset values and access rules below were checked against the RTL
+of the register block, the core side of the ring handshake, the sweep
+controller and the dictionary banks, and the packet format under the
+configuration ring against the ring node.
 
 .. list-table::
    :header-rows: 1
 
    * - Address
      - Name
+     - Bits
      - Access
      - Reset
      - Function
    * - 0x00
      - ``CONTROL``
-     - RW
      - 0
-     - bit 0 ``run``, bit 1 ``clear`` (reads 0)
+     - R/W
+     - 0
+     - ``run``, admits new events
+   * -
+     -
+     - 1
+     - W
+     - 0
+     - ``clear``, a 1 starts a clear of the dictionary
    * - 0x01
      - ``STATUS``
-     - RO
-     - 0x0020
-     - bit 0 sweep running, bit 1 clear busy, bit 2 buffer A holds an event,
-       bit 3 buffer B holds an event, bit 4 loader discarding, bit 5 idle
+     - 0
+     - R
+     - 0
+     - sweep running
+   * -
+     -
+     - 1
+     - R
+     - 0
+     - clear busy
+   * -
+     -
+     - 2
+     - R
+     - 0
+     - buffer A holds an event
+   * -
+     -
+     - 3
+     - R
+     - 0
+     - buffer B holds an event
+   * -
+     -
+     - 4
+     - R
+     - 0
+     - loader discarding
+   * -
+     -
+     - 5
+     - R
+     - 1
+     - idle
    * - 0x02
      - ``HALO_WINDOW``
-     - RW
+     - 1:0
+     - R/W
      - 1
-     - bits 1:0, the halo window ``w`` (0 to 3)
+     - the halo window ``w`` (0 to 3)
    * - 0x04
      - ``DICT_ADDRESS``
-     - RW
+     - 11:8
+     - R/W
      - 0
-     - bits 11:8 SRAM (0 to 11), bits 7:0 word address, bits 15:12 read 0
+     - SRAM (0 to 11)
+   * -
+     -
+     - 7:0
+     - R/W
+     - 0
+     - word address
    * - 0x06
      - ``DICT_WORD``
-     - RW
-     - 
-     - a 64-bit dictionary word, see below
+     - 63:0
+     - R/W
+     - none
+     - the 64-bit dictionary word at ``DICT_ADDRESS``, see below
    * - 0x10, 0x11
      - ``EVENT_COUNT``
-     - RO
+     - 15:0 each
+     - R
      - 0
      - events sent on ``trk_data``
    * - 0x12, 0x13
      - ``FRAMING_ERRORS``
-     - RO
+     - 15:0 each
+     - R
      - 0
      - events dropped for a misplaced or missing ``pix_last``
    * - 0x14, 0x15
      - ``REFUSED``
-     - RO
+     - 15:0 each
+     - R
      - 0
      - refused dictionary accesses, clears and ``run`` writes
    * - 0x16, 0x17
      - ``HALO_W_MISSING``
-     - RO
+     - 15:0 each
+     - R
      - 0
      - events without a west neighbour strobe in the window
    * - 0x18, 0x19
      - ``HALO_E_MISSING``
-     - RO
+     - 15:0 each
+     - R
      - 0
      - events without an east neighbour strobe in the window
    * - 0x1A
      - ``LATENCY_LAST``
-     - RO
+     - 8:0
+     - R
      - 0
-     - bits 8:0, latency of the last event in core cycles
+     - latency of the last event in core cycles
    * - 0x1B
      - ``LATENCY_MAX``
-     - RO
+     - 8:0
+     - R
      - 0
-     - bits 8:0, largest latency since reset
+     - largest latency since reset
+
+``STATUS`` therefore reads 0x0020 after a core reset. Its idle bit is low
+during the reset and high from the first edge after it, which is the
+earliest edge at which a ring access can reach the registers.
+``DICT_WORD`` has no reset value, because it is the SRAM word itself. The
+SRAMs hold unknown words at power-up and keep their contents through a
+core reset.
 
 The design is idle (``STATUS`` bit 5) when no sweep runs, both buffers are
 empty, no beat of an event has been taken and no mask stage or matcher holds
