@@ -145,6 +145,16 @@ One row per run that decided something. Timing is at the slow corner and
      - 0
      - 10,006
 
+   * - `Release 1.0 <release.rst>`_
+     - f9b2046 (build of the closure run)
+     - release runs of both revisions, SIGNOFF PASS for the base
+     - +72.5 (943 ps), +95.7 (980 ps), +77.2 (stepping B, sign-off)
+     - 0
+     - +14.4 (FF)
+     - 0
+     - 0
+     - 10,006
+
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision. It is written by ``signoff run --record`` and is not edited
 by hand.
