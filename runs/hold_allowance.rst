@@ -20,7 +20,8 @@ Every endpoint under +12 ps at FF was clocked by ``clk_core`` or
   arrival, which the constraints find anew on each layout. The repair at
   global route still judged them against the register that was nearest
   the mean after the tree, and saw ``scan_in[5]`` above its 15 ps margin,
-  while the same stage read again with the routed tree gave +5.6 ps.
+  while the same stage, timed again with the constraints read anew on its
+  global routes, gave +5.6 ps.
 * Short scan hops between neighbouring flops, such as
   ``u_resolver.trk_data[49]`` to ``u_matcher[3].u_cell.u_east.hit_address[6]``.
   The repair at global route left them at 15 ps, and detailed routing took
