@@ -30,10 +30,10 @@ bench:
 ci: check-tools check-model bench place early equiv check-floorplan
 
 # Every result from a clean checkout to GDS, stepping B included, the sign-off runs and the
-# project's own checks. The base's run renews runs/signoff.csv, which is committed after it.
+# project's own checks. Both runs renew runs/signoff.csv, which is committed after them.
 signoff: final views check-skew check-slvt reset-sim scan-sim idle-power eco eco-views eco-checks
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --record --out $(BUILD)/signoff/full
-	signoff run signoff/fornax_lnk_b.toml -D base=$(FLOW_DIR) -D flow=$(ECO_DIR) --out $(BUILD)/signoff/full_b
+	signoff run signoff/fornax_lnk_b.toml -D base=$(FLOW_DIR) -D flow=$(ECO_DIR) --record --out $(BUILD)/signoff/full_b
 
 clean:
 	rm -rf $(BUILD)/*

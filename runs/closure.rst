@@ -31,7 +31,11 @@ base's with ``--record``:
 
 ``runs/signoff_full.txt`` and ``runs/signoff_full_b.txt`` hold the summary
 lines of the two sign-off runs, and ``runs/signoff.csv`` the recorded
-figures.
+figures. Stepping B's run had no ``--record``, and its record check
+passed against the rows of the earlier run. A second run of stepping B on
+the same build, with ``--record``, then renewed its rows, with the same
+verdict on the other checks (27 passed, open: frozen, goals), and
+``make signoff`` now records both revisions.
 
 .. list-table::
    :header-rows: 1

@@ -20,16 +20,16 @@ fornax_lnk_b,bench_cycles_per_event,256
 fornax_lnk_b,bench_latency_cycles,272
 fornax_lnk_b,bench_sustained_end_ns,199792
 fornax_lnk_b,bench_sustained_start_ns,187510
-fornax_lnk_b,cell_area_um2,9872.38
+fornax_lnk_b,cell_area_um2,10005.5
 fornax_lnk_b,core_area_um2,35006.2
 fornax_lnk_b,die_area_um2,35835.7
 fornax_lnk_b,excepted_endpoints,970
 fornax_lnk_b,exceptions,13
-fornax_lnk_b,hold_slack_ns,0.006902
+fornax_lnk_b,hold_slack_ns,0.014373
 fornax_lnk_b,max_delays_ns,10.943
 fornax_lnk_b,period_ns,0.943
-fornax_lnk_b,power_mw,24.8624
-fornax_lnk_b,setup_slack_ns,0.076839
+fornax_lnk_b,power_mw,24.8727
+fornax_lnk_b,setup_slack_ns,0.077209
 fornax_lnk_b,synth_cells,55595
 fornax_lnk_b,timed_endpoints,59706
-fornax_lnk_b,wire_length_um,543476
+fornax_lnk_b,wire_length_um,544497
