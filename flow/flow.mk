@@ -133,6 +133,9 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/route.def $(FINAL_SCRIPTS)
 VIEWS_DIR := $(FLOW_DIR)/views
 VIEW_PERIOD_PS ?=
 VIEW_ENV = $(FLOW_FILES_ENV) CLK_CORE_PERIOD_PS=$(VIEW_PERIOD_PS) VIEW_NAME=$(DESIGN_NAME)
+VIEW_LIBS_slow = $(SYNTH_LIBS)
+VIEW_LIBS_typical = $(TYPICAL_TIMING_LIBS)
+VIEW_LIBS_fast = $(FAST_TIMING_LIBS)
 
 views: $(VIEWS_DIR)/$(DESIGN_NAME).lef
 
@@ -142,15 +145,9 @@ $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(FLOW_DIR)/final.def flow/write_views.tcl cons
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN_NAME).spef
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
 	sed '/^set_driving_cell/d' constraints/func.sdc > $(VIEWS_DIR)/func_without_drivers.sdc
-	$(VIEW_ENV) VIEW=liberty VIEW_LIBS="$(SYNTH_LIBS)" VIEW_SDC=$(abspath $(VIEWS_DIR))/func_without_drivers.sdc \
-		VIEW_OUT=$(abspath $(VIEWS_DIR))/$(DESIGN_NAME)_slow.lib \
-		$(call pnr_script,flow/write_views.tcl,$(VIEWS_DIR)/liberty_slow.log)
-	$(VIEW_ENV) VIEW=liberty VIEW_LIBS="$(TYPICAL_TIMING_LIBS)" VIEW_SDC=$(abspath $(VIEWS_DIR))/func_without_drivers.sdc \
-		VIEW_OUT=$(abspath $(VIEWS_DIR))/$(DESIGN_NAME)_typical.lib \
-		$(call pnr_script,flow/write_views.tcl,$(VIEWS_DIR)/liberty_typical.log)
-	$(VIEW_ENV) VIEW=liberty VIEW_LIBS="$(FAST_TIMING_LIBS)" VIEW_SDC=$(abspath $(VIEWS_DIR))/func_without_drivers.sdc \
-		VIEW_OUT=$(abspath $(VIEWS_DIR))/$(DESIGN_NAME)_fast.lib \
-		$(call pnr_script,flow/write_views.tcl,$(VIEWS_DIR)/liberty_fast.log)
+	$(foreach corner,slow typical fast,$(VIEW_ENV) VIEW=liberty VIEW_LIBS="$(VIEW_LIBS_$(corner))" \
+		VIEW_SDC=$(abspath $(VIEWS_DIR))/func_without_drivers.sdc VIEW_OUT=$(abspath $(VIEWS_DIR))/$(DESIGN_NAME)_$(corner).lib \
+		$(call pnr_script,flow/write_views.tcl,$(VIEWS_DIR)/liberty_$(corner).log) &&) true
 	$(foreach mode,func shift,$(VIEW_ENV) VIEW=sdc VIEW_LIBS="$(SYNTH_LIBS)" VIEW_SDC=$(CURDIR)/constraints/$(mode).sdc \
 		VIEW_OUT=$(abspath $(VIEWS_DIR))/$(DESIGN_NAME)_$(mode).sdc \
 		$(call pnr_script,flow/write_views.tcl,$(VIEWS_DIR)/sdc_$(mode).log) &&) true
