@@ -2,8 +2,21 @@
 
 SHELL := /bin/bash
 BUILD ?= build
-SIGNOFF_CONFIG := signoff/fornax_lnk.toml
 PYTHON ?= python3
+
+# The block that a target builds: the base fornax_lnk, or the eight-cell derivative fornax_lnk8.
+# Each has its own design description, layout settings, sign-off configuration and build folders.
+BLOCK ?= fornax_lnk
+ifeq ($(BLOCK),fornax_lnk)
+DESIGN_JSON := design.json
+BLOCK_SUFFIX :=
+else ifeq ($(BLOCK),fornax_lnk8)
+DESIGN_JSON := design8.json
+BLOCK_SUFFIX := 8
+else
+$(error BLOCK is $(BLOCK), not fornax_lnk or fornax_lnk8)
+endif
+SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 
 .PHONY: all ci model cases check-model bench signoff clean
 
@@ -24,7 +37,7 @@ cases:
 
 # Front-end sign-off: lock, design, bench, coverage and mutants
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench$(BLOCK_SUFFIX)
 
 # Everything that runs on each landing
 ci: check-tools check-model bench place early equiv check-floorplan

@@ -1,13 +1,14 @@
 # Implementation flow from synthesis to GDS and the hand-off views, and the checks on them. Tool
-# commands come from tools/tools.mk, and each stage leaves a DEF in build/flow (or FLOW_DIR).
+# commands come from tools/tools.mk, and each stage leaves a DEF in the block's build folder,
+# build/flow for the base and build/flow8 for the derivative (or FLOW_DIR).
 
-DESIGN_NAME := fornax_lnk
-FLOW_DIR ?= $(BUILD)/flow
+DESIGN_NAME := $(BLOCK)
+FLOW_DIR ?= $(BUILD)/flow$(BLOCK_SUFFIX)
 FLOW_RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN_NAME)/base
 FLOW_REPORTS := $(FLOW_DIR)/reports
-FLOW_CONFIG := $(CURDIR)/flow/config.mk
+FLOW_CONFIG := $(CURDIR)/$(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["flow"]["config"])')
 SYNTH_NETLIST := $(FLOW_DIR)/synth/$(DESIGN_NAME).v
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 # The period that every stage aims at, as the layout settings give it
 FLOW_PERIOD_PS := $(shell sed -n 's/^export CLK_CORE_PERIOD_PS = //p' flow/config.mk)
@@ -47,20 +48,20 @@ define stage_def
 	mv $(2).tmp $(2)
 endef
 
-FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+FLOORPLAN_SCRIPTS := $(FLOW_CONFIG) flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
 	flow/pdn.tcl flow/bumps.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := flow/config.mk flow/clock_gates.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := $(FLOW_CONFIG) flow/config.mk flow/clock_gates.tcl flow/scan_stitch.tcl
 CTS_SCRIPTS := flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl tools/tools.mk
 ROUTE_SCRIPTS := flow/route.mk flow/route_margins.tcl
 FINAL_SCRIPTS := flow/final.mk flow/final_layers.tcl
 
 .PHONY: synth floorplan place cts grt route final gds views early equiv check-floorplan \
-	check-skew check-slvt picture
+	check-skew check-slvt picture supply-points
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk flow/config.mk design.json
+$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk $(FLOW_CONFIG) $(DESIGN_JSON)
 	$(call synthesize,$(RTL_FILES),constraints/func.sdc,$(FLOW_DIR)/synth)
 
 # Floorplan: outline, SRAMs, pins, taps, grid and scan flops
@@ -157,7 +158,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(FLOW_DIR)/final.def flow/write_views.tcl cons
 
 # Constraints and taps of the placed design, by sign-off's early run
 early: $(FLOW_DIR)/place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff/early$(BLOCK_SUFFIX)
 
 # Equivalence of the placed netlist with the RTL
 equiv: $(FLOW_DIR)/equiv/placed.v
@@ -172,6 +173,12 @@ $(FLOW_DIR)/equiv/placed.v: $(FLOW_DIR)/place.def flow/write_netlist.tcl
 check-floorplan: $(FLOW_DIR)/place.def
 	$(FLOW_ENV) DEF_IN=$(abspath $(FLOW_DIR)/place.def) \
 		openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# Supply points of the block's bumps, for the [power] sources of its sign-off configuration
+supply-points: $(FLOW_DIR)/floorplan.def scripts/supply_points.tcl
+	DEF_IN=$(abspath $<) FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit scripts/supply_points.tcl \
+		> $(FLOW_REPORTS)/supply_points.log 2>&1 || { tail -n 5 $(FLOW_REPORTS)/supply_points.log; exit 1; }
+	grep '^sources\|^    \[\|^\]' $(FLOW_REPORTS)/supply_points.log
 
 # Core skew at every corner and SLVT share, on the routed layout. Each check must print its
 # PASS line; a crash or a missing report fails it.

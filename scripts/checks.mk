@@ -3,7 +3,7 @@
 
 .PHONY: reset-sim scan-sim idle-power
 
-CHECK_DIR := $(BUILD)/checks
+CHECK_DIR := $(BUILD)/checks$(BLOCK_SUFFIX)
 CHECK_THREADS := 4
 
 # Netlist and parasitics that the scan and power checks read, the final ones by default

@@ -1,4 +1,4 @@
-include = ["signoff/fornax_lnk.limits.toml", "signoff/slice.toml"]
+include = ["signoff/fornax_lnk.limits.toml", "signoff/slice.toml", "signoff/fornax_lnk_block.toml"]
 design = "design.json"
 
 # The bench's mutant runs and the layout's decks take longer on a loaded machine

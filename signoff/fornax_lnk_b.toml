@@ -1,4 +1,4 @@
-include = ["signoff/fornax_lnk_b.limits.toml", "signoff/slice.toml"]
+include = ["signoff/fornax_lnk_b.limits.toml", "signoff/slice.toml", "signoff/fornax_lnk_block.toml"]
 design = "design.json"
 
 # Stepping B: the timing ECO on the routed base, signed off under its own limits at 943 ps
