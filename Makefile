@@ -18,7 +18,8 @@ $(error BLOCK is $(BLOCK), not fornax_lnk or fornax_lnk8)
 endif
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 
-.PHONY: all ci model cases check-model bench signoff clean
+.PHONY: all ci ci-fornax_lnk ci-fornax_lnk8 model cases check-model bench signoff results-fornax_lnk \
+	results-fornax_lnk8 clean
 
 all: place
 
@@ -39,14 +40,35 @@ cases:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench$(BLOCK_SUFFIX)
 
-# Everything that runs on each landing
-ci: check-tools check-model bench place early equiv check-floorplan
+# Everything that runs on each landing: the model, then both blocks side by side, each with its
+# bench, placement, early sign-off, equivalence and floorplan check
+BLOCK_CI := bench place early equiv check-floorplan
 
-# Every result from a clean checkout to GDS, stepping B included, the sign-off runs and the
-# project's own checks. Both runs renew runs/signoff.csv, which is committed after them.
-signoff: final views check-skew check-slvt reset-sim scan-sim idle-power eco eco-views eco-checks
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --record --out $(BUILD)/signoff/full
-	signoff run signoff/fornax_lnk_b.toml -D base=$(FLOW_DIR) -D flow=$(ECO_DIR) --record --out $(BUILD)/signoff/full_b
+ci: check-tools check-model
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-fornax_lnk ci-fornax_lnk8
+
+ci-fornax_lnk ci-fornax_lnk8: ci-%:
+	$(MAKE) --no-print-directory BLOCK=$* $(BLOCK_CI)
+
+# Every result from a clean checkout to GDS: both blocks built side by side, stepping B on the
+# base, the project's own checks, then the three sign-off runs, one at a time. Each run renews
+# its rows of runs/signoff.csv, which is committed after them.
+BLOCK_RESULTS := final views check-floorplan check-skew check-slvt reset-sim scan-sim idle-power
+
+signoff:
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse results-fornax_lnk results-fornax_lnk8
+	status=0; \
+	signoff run signoff/fornax_lnk.toml -D flow=$(BUILD)/flow --record --out $(BUILD)/signoff/full || status=1; \
+	signoff run signoff/fornax_lnk_b.toml -D base=$(BUILD)/flow -D flow=$(BUILD)/flow_b --record \
+		--out $(BUILD)/signoff/full_b || status=1; \
+	signoff run signoff/fornax_lnk8.toml -D flow=$(BUILD)/flow8 --record --out $(BUILD)/signoff/full8 || status=1; \
+	exit $$status
+
+results-fornax_lnk:
+	$(MAKE) --no-print-directory BLOCK=fornax_lnk $(BLOCK_RESULTS) eco eco-views eco-checks
+
+results-fornax_lnk8:
+	$(MAKE) --no-print-directory BLOCK=fornax_lnk8 $(BLOCK_RESULTS)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -169,9 +169,9 @@ $(FLOW_DIR)/equiv/placed.v: $(FLOW_DIR)/place.def flow/write_netlist.tcl
 	$(FLOW_ENV) STAGE=3_place NETLIST_OUT=$(abspath $@) \
 		$(call pnr_script,flow/write_netlist.tcl,$(FLOW_DIR)/equiv/write_netlist.log)
 
-# Floorplan and scan targets on the placed design
+# Floorplan and scan targets on the placed design, against the block's own settings
 check-floorplan: $(FLOW_DIR)/place.def
-	$(FLOW_ENV) DEF_IN=$(abspath $(FLOW_DIR)/place.def) \
+	$(FLOW_ENV) DEF_IN=$(abspath $(FLOW_DIR)/place.def) FLOW_SETTINGS=$(FLOW_CONFIG) \
 		openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # Supply points of the block's bumps, for the [power] sources of its sign-off configuration
@@ -197,14 +197,14 @@ check-slvt: $(FLOW_DIR)/final.def
 	grep -q "^slvt_share: PASS" $(FLOW_REPORTS)/slvt_share.log
 
 # Pictures of the placed and the routed design for the documents
-picture: runs/placed.png runs/routed.png
+picture: runs/placed$(BLOCK_SUFFIX).png runs/routed$(BLOCK_SUFFIX).png
 
-runs/placed.png: $(FLOW_DIR)/place.def flow/picture.tcl
+runs/placed$(BLOCK_SUFFIX).png: $(FLOW_DIR)/place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF_IN=$(abspath $(FLOW_DIR)/place.def) \
 		PICTURE_RESOLUTION=0.24 PICTURE_OUT=$(abspath $@) \
 		openroad -no_splash -exit flow/picture.tcl > $(FLOW_REPORTS)/picture.log 2>&1
 
-runs/routed.png: $(FLOW_DIR)/final.def flow/picture.tcl
+runs/routed$(BLOCK_SUFFIX).png: $(FLOW_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF_IN=$(abspath $(FLOW_DIR)/final.def) \
 		PICTURE_RESOLUTION=0.24 PICTURE_OUT=$(abspath $@) \
 		openroad -no_splash -exit flow/picture.tcl > $(FLOW_REPORTS)/picture_routed.log 2>&1

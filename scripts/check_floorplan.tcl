@@ -1,21 +1,28 @@
 # Holds the placed design and the flow's settings to the floorplan and scan targets.
-# openroad -exit scripts/check_floorplan.tcl, with DEF_IN and FLOW_HOME set; exits 1 on a miss.
+# openroad -exit scripts/check_floorplan.tcl, with DEF_IN, FLOW_SETTINGS and FLOW_HOME set; exits 1 on
+# a miss.
 
-set root [file dirname [file dirname [file normalize [info script]]]]
 set failures {}
 proc fail {text} {
     lappend ::failures $text
 }
 
-# Flow settings, as flow/config.mk exports them
-set settings [dict create]
-set file [open $root/flow/config.mk]
-foreach line [split [read $file] \n] {
-    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} {
-        dict set settings $name [string trim $value]
+# Flow settings of the block under check (FLOW_SETTINGS), as its file and the files that it
+# includes export them. A later setting wins, as in make.
+proc read_settings {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    foreach line [split $text \n] {
+        if {[regexp {^include\s+\$\(dir \$\(DESIGN_CONFIG\)\)(\S+)$} $line -> included]} {
+            read_settings [file join [file dirname $path] $included]
+        } elseif {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} {
+            dict set ::settings $name [string trim $value]
+        }
     }
 }
-close $file
+set settings [dict create]
+read_settings $::env(FLOW_SETTINGS)
 foreach {name wanted} {FLOORPLAN_UTILIZATION 47 FLOORPLAN_ASPECT 1.5 MACRO_ROWS_HALO_X 2 MACRO_ROWS_HALO_Y 2
                        MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 SCAN_CHAINS 16} {
     if {![dict exists $settings $name] || [dict get $settings $name] ne $wanted} {
@@ -37,7 +44,17 @@ set core [$block getCoreArea]
 set core_width [expr {([$core xMax] - [$core xMin]) / $dbu}]
 set core_height [expr {([$core yMax] - [$core yMin]) / $dbu}]
 
-# Outline: 3:2 with the long edges north and south, and room left for the tree and repair
+# Outline: the block's own, frozen in its settings, 3:2 with the long edges north and south,
+# and room left for the tree and repair
+if {[$block getName] ne [dict get $settings DESIGN_NAME]} {
+    fail "the layout is of [$block getName], the settings of [dict get $settings DESIGN_NAME]"
+}
+set frozen [dict get $settings FLOORPLAN_CORE_SIZE]
+if {[llength $frozen] != 2} {
+    fail "the settings freeze no core outline"
+} elseif {abs($core_width - [lindex $frozen 0]) > 0.06 || abs($core_height - [lindex $frozen 1]) > 0.3} {
+    fail [format "core is %.3f x %.3f um, not the %s x %s um that the settings freeze" $core_width $core_height {*}$frozen]
+}
 set area 0.0
 set srams {}
 set cells {}

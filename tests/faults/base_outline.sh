@@ -1,0 +1,6 @@
+# Deliberate test fault: the eight-cell derivative placed in the base's outline, whose netlist
+# then fills about 58% of the core. Its placement replaces the derivative's own, so that the
+# floorplan check reads it against the derivative's settings.
+set -e
+make BLOCK=fornax_lnk8 FLOW_DIR=build/flow8_base_outline FLOORPLAN_CORE_SIZE="229.068 152.820" place
+cp build/flow8_base_outline/place.def build/flow8/place.def
