@@ -6,9 +6,11 @@ cells, plus one halo cell on each side, compares them with a dictionary of
 6,144 road masks, and returns one 24-bit track for each cell. This document
 gives everything that can be seen at the ports and through the ring
 registers. A bench written from it alone must be able to predict every
-output bit. Sizes below are for ``PHI_CELLS = 6`` where a figure depends on it. The design
-accepts 6 to 10, and the block is built with ``PHI_CELLS = 6``, the size
-that came nearest to the planned instance count at the first synthesis.
+output bit. Sizes below are for ``PHI_CELLS = 6`` where a figure depends on it, with
+the figure for 8 cells beside it. The design accepts 6 to 10, and the block is
+built with ``PHI_CELLS = 6``, the size that came nearest to the planned
+instance count at the first synthesis. The eight-cell derivative ``fornax_lnk8``
+is the same design with ``PHI_CELLS = 8``, under a top of its own.
 
 Ports
 -----
@@ -155,7 +157,8 @@ Pixel stream
 An event is three beats of ``pix_data``. Event bit ``i`` travels in beat
 ``i mod 3`` on pin ``floor(i / 3)``, so pin ``j`` of beat ``k`` carries event
 bit ``3j + k``. With 6 cells the event has 512 bits on pins 0 to 170, and
-pins 171 to 255 are ignored. ``pix_last`` is high on the third beat and low on the
+pins 171 to 255 are ignored. With 8 cells it has 640 bits on pins 0 to 213,
+and pins 214 to 255 are ignored. ``pix_last`` is high on the third beat and low on the
 others. A beat is taken at a rising edge of ``clk_core`` where ``pix_valid`` and
 ``pix_ready`` are both high. The source may insert idle cycles between beats
 and between events.
@@ -208,7 +211,8 @@ Every sweep starts at a fixed time after its event's last beat. The sweep's
 address 0 is presented to the SRAMs in the third cycle after the cycle that
 took the last beat. With the earliest admission above, that is the cycle
 after address 255 of the running sweep, so back-to-back sweeps follow each
-other without a gap. Because the start does not depend on whether the
+other without a gap. Such a source gets one event through every 256 cycles, with 6
+cells as with 8. Because the start does not depend on whether the
 pipeline was idle, slices that take an event in the same cycle sweep it in
 the same cycles, also after one of them was reset or stopped.
 
@@ -329,7 +333,7 @@ In every event, also when no track was found, ``halo_w_out_valid`` and
 ``halo_e_out_valid`` are high for exactly one cycle, the send cycle ``S``,
 with the unresolved tracks of cells 1 and ``PHI_CELLS`` on the data ports. The
 send cycle comes ``ceil(PHI_CELLS / 2) + 8`` cycles after the cycle in which
-the sweep presents address 255 (11 cycles with 6 cells). The data ports hold
+the sweep presents address 255 (11 cycles with 6 cells, 12 with 8). The data ports hold
 their value until the next send.
 
 A neighbour strobe is taken when ``halo_x_in_valid`` is high at the rising
@@ -350,9 +354,10 @@ once per accepted event. ``trk_data`` holds its value until the next strobe.
 The latency, from the cycle that takes an event's last beat to the cycle in
 which ``trk_valid`` is high, is ``268 + ceil(PHI_CELLS / 2) + w`` cycles for
 every arrival pattern of a source that keeps the admission rule: 271 to 274
-cycles with 6 cells, against the limit of 280. The one late start of a
-same-cycle source (see Admission) adds a cycle, so 275 is the most that any
-source can see. The latency table of the plan breaks it down. ``LATENCY_LAST`` and ``LATENCY_MAX``
+cycles with 6 cells and 272 to 275 with 8, against the limit of 280. At the
+reset window of 1 that is 272 and 273 cycles. The one late start of a
+same-cycle source (see Admission) adds a cycle, so 275 with 6 cells and 276
+with 8 are the most that any source can see. The latency table of the plan breaks it down. ``LATENCY_LAST`` and ``LATENCY_MAX``
 report it.
 
 Configuration ring

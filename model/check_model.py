@@ -24,13 +24,16 @@ def event(pixels):
     return value
 
 
-FULL_EVENT = (1 << (model.CELL_BITS * (model.PHI_CELLS + 2))) - 1
+def full_event(phi_cells):
+    return (1 << (model.CELL_BITS * (phi_cells + 2))) - 1
+
 
 CASES = []
 
 
-def case(name, entries, pixels, resolved, halo_w_out, halo_e_out, west_halo=None, east_halo=None):
-    CASES.append((name, entries, pixels, resolved, halo_w_out, halo_e_out, west_halo, east_halo))
+def case(name, entries, pixels, resolved, halo_w_out, halo_e_out, west_halo=None, east_halo=None,
+         phi_cells=model.PHI_CELLS):
+    CASES.append((name, entries, pixels, resolved, halo_w_out, halo_e_out, west_halo, east_halo, phi_cells))
 
 
 # Tie across the bank halves
@@ -131,6 +134,17 @@ case(
     0xD39A49, 0x93C4B3,
 )
 
+# Edge pairs at eight cells
+# The east pixels move from cell 7 to cell 9, the east halo cell of an
+# eight-cell slice, so own cell 8 sees the track that cell 6 saw above.
+case(
+    "eight cells: edge pairs, own cell 1 wins and own cell 8 loses",
+    EDGE_CLONES, [(1, 1), (1, 9), (1, 19), (0, 60), (9, 6), (9, 14), (9, 35), (9, 43)],
+    [0xD39A49, 0, 0, 0, 0, 0, 0, 0],
+    0xD39A49, 0x93C4B3,
+    west_halo=0x91BA1B, east_halo=0xD52400, phi_cells=8,
+)
+
 # Tracks without an SL3 hit
 # Cells 4 and 5 match three of four with the shared SL3 pixel missing. The
 # copied SL3 fields would make a pair, and cell 5 has the higher bin.
@@ -146,9 +160,9 @@ case(
 def main():
     passed = 0
     failed = 0
-    for name, entries, pixels, resolved, halo_w_out, halo_e_out, west_halo, east_halo in CASES:
-        pixel_event = FULL_EVENT if pixels is None else event(pixels)
-        result = model.process_event(pixel_event, dictionary(entries), west_halo, east_halo)
+    for name, entries, pixels, resolved, halo_w_out, halo_e_out, west_halo, east_halo, phi_cells in CASES:
+        pixel_event = full_event(phi_cells) if pixels is None else event(pixels)
+        result = model.process_event(pixel_event, dictionary(entries), west_halo, east_halo, phi_cells)
         seen = (result.resolved, result.halo_w_out, result.halo_e_out)
         if seen == (resolved, halo_w_out, halo_e_out):
             passed += 1

@@ -284,6 +284,16 @@ def read_hex(path):
     return values
 
 
+def case_phi_cells(folder):
+    """Slice size of a case, from the width of its events."""
+    with open(os.path.join(folder, "events.hex")) as handle:
+        for line in handle:
+            text = line.split("//", 1)[0].strip()
+            if text:
+                return 4 * len(text) // CELL_BITS - 2
+    raise ValueError("%s has no events" % folder)
+
+
 def split_halo(value):
     west_present = (value >> 49) & 1
     west_track = (value >> 25) & TRACK_LIMIT
@@ -314,10 +324,12 @@ def describe_track(value):
 
 def main():
     parser = argparse.ArgumentParser(description="Print the tracks of one event of a test case.")
-    parser.add_argument("case", help="case folder, such as tests/cases/basic")
+    parser.add_argument("case", help="case folder, such as tests/cases/basic or tests/cases/eight_cells/basic")
     parser.add_argument("event", type=int, help="event number, from 0")
-    parser.add_argument("--phi-cells", type=int, default=PHI_CELLS)
+    parser.add_argument("--phi-cells", type=int, help="phi cells per slice (default: from the width of the events)")
     arguments = parser.parse_args()
+    if arguments.phi_cells is None:
+        arguments.phi_cells = case_phi_cells(arguments.case)
 
     writes, events, halos, expected = read_case(arguments.case)
     if not 0 <= arguments.event < len(events):

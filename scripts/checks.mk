@@ -6,6 +6,9 @@
 CHECK_DIR := $(BUILD)/checks$(BLOCK_SUFFIX)
 CHECK_THREADS := 4
 
+# The benches simulate the base unless a define selects the derivative's top and cell count
+CHECK_DEFINES := $(if $(filter fornax_lnk8,$(BLOCK)),+define+FORNAX_LNK8)
+
 # Netlist and parasitics that the scan and power checks read, the final ones by default
 CHECK_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 CHECK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
@@ -43,8 +46,8 @@ reset-sim: $(CELL_FLAVOURS)
 	rm -rf $(RESET_DIR) && mkdir -p $(RESET_DIR)/rtl $(RESET_DIR)/netlist
 	printf '%s\n' $(RESET_RTL) $(SRAM_MODEL) $(KIT_SEQ_MODEL) tests/reset_sim/reset_tb.v > $(RESET_DIR)/rtl/files.f
 	printf '%s\n' $(NETLIST_MODELS) $(RESET_NETLIST) tests/reset_sim/reset_tb.v > $(RESET_DIR)/netlist/files.f
-	$(call simulate,$(RESET_DIR)/rtl/files.f,reset_tb,$(RESET_DIR)/rtl/sim.log,$(CHECK_THREADS))
-	$(call simulate,$(RESET_DIR)/netlist/files.f,reset_tb,$(RESET_DIR)/netlist/sim.log,$(CHECK_THREADS))
+	$(call simulate,$(RESET_DIR)/rtl/files.f,reset_tb,$(RESET_DIR)/rtl/sim.log,$(CHECK_THREADS),$(CHECK_DEFINES))
+	$(call simulate,$(RESET_DIR)/netlist/files.f,reset_tb,$(RESET_DIR)/netlist/sim.log,$(CHECK_THREADS),$(CHECK_DEFINES))
 	@status=0; \
 	for run in rtl netlist; do \
 		echo "reset-sim, $$run:"; \
@@ -65,7 +68,7 @@ scan-sim: $(CELL_FLAVOURS)
 	$(PYTHON) tests/scan_shift/scan_chains.py --report $(SCAN_CHAIN_REPORT) --netlist $(SCAN_NETLIST) \
 		--top $(DESIGN_NAME) --output $(SCAN_DIR)/chains.vh
 	printf '%s\n' $(NETLIST_MODELS) $(SCAN_NETLIST) tests/scan_shift/scan_tb.v > $(SCAN_DIR)/files.f
-	$(call simulate,$(SCAN_DIR)/files.f,scan_tb,$(SCAN_DIR)/sim.log,$(CHECK_THREADS),$(call sim_include,$(SCAN_DIR)))
+	$(call simulate,$(SCAN_DIR)/files.f,scan_tb,$(SCAN_DIR)/sim.log,$(CHECK_THREADS),$(call sim_include,$(SCAN_DIR)) $(CHECK_DEFINES))
 	@grep -h "^chain\|^    first\|^SCAN" $(SCAN_DIR)/sim.log
 	@grep -q "^SCAN PASS" $(SCAN_DIR)/sim.log
 
@@ -86,8 +89,8 @@ idle-power: $(CELL_FLAVOURS)
 	$(call need_files,idle-power,$(POWER_NETLIST) $(POWER_SPEF) $(POWER_LIBS) $(SRAM_MODEL))
 	rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
 	printf '%s\n' $(NETLIST_MODELS) $(POWER_NETLIST) tests/idle_power/idle_tb.v > $(POWER_DIR)/files.f
-	( $(call simulate,$(POWER_DIR)/files.f,idle_tb,$(POWER_DIR)/full.log,2,+window=full +vcd=$(POWER_DIR)/full.vcd) ) & full=$$!; \
-	( $(call simulate,$(POWER_DIR)/files.f,idle_tb,$(POWER_DIR)/idle.log,2,+window=idle +vcd=$(POWER_DIR)/idle.vcd) ) & idle=$$!; \
+	( $(call simulate,$(POWER_DIR)/files.f,idle_tb,$(POWER_DIR)/full.log,2,$(CHECK_DEFINES) +window=full +vcd=$(POWER_DIR)/full.vcd) ) & full=$$!; \
+	( $(call simulate,$(POWER_DIR)/files.f,idle_tb,$(POWER_DIR)/idle.log,2,$(CHECK_DEFINES) +window=idle +vcd=$(POWER_DIR)/idle.vcd) ) & idle=$$!; \
 	wait $$full || exit 1; wait $$idle || exit 1
 	@for window in full idle; do \
 		grep -h "^dictionary\|window\|^ERROR\|^IDLE_TB" $(POWER_DIR)/$$window.log; \

@@ -1,9 +1,16 @@
 `timescale 1ns/1ps
-// Self-checking top-level testbench of fornax_lnk, written from the interface specification
+// Self-checking top-level testbench of fornax_lnk, written from the interface specification.
+// FORNAX_LNK8 selects the eight-cell derivative fornax_lnk8 and its cases.
 module fornax_lnk_tb;
 
-  // must equal the design's PHI_CELLS, which the bench leaves at its default
+  // must equal the design's PHI_CELLS, which the bench leaves as the top sets it
+`ifdef FORNAX_LNK8
+  localparam int CELLS         = 8;
+  localparam string CASES      = "tests/cases/eight_cells/";
+`else
   localparam int CELLS         = 6;
+  localparam string CASES      = "tests/cases/";
+`endif
   localparam int EVENT_BITS    = (CELLS + 2) * 64;
   localparam int TRACK_BITS    = 24 * CELLS;
   localparam int LINE_BITS     = TRACK_BITS + 48;
@@ -111,7 +118,11 @@ module fornax_lnk_tb;
   logic [15:0]           scan_in = 16'h0;
   wire  [15:0]           scan_out;
 
+`ifdef FORNAX_LNK8
+  fornax_lnk8 dut (
+`else
   fornax_lnk dut (
+`endif
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_n),
     .pix_data         (pix_data),
@@ -1009,7 +1020,7 @@ module fornax_lnk_tb;
   endfunction
 
   // Every lane of every cell decides a track in turn, with offsets that step through the window.
-  // Then near misses: two cells three apart see the masks of one step in all 24 lanes with one
+  // Then near misses: cells three apart see the masks of one step in all 24 lanes with one
   // superlayer missing, and the positions one offset bit away from it set, so that a select that
   // also answers a neighbouring offset makes a track appear. The masks are not tolerant, so a near
   // miss leaves its cell empty.
@@ -1075,7 +1086,7 @@ module fornax_lnk_tb;
               [field_slope(masks[k % 24][(j + 24 * (k / 24)) % STEPS], layer)] = 1;
         for (int first = 1; first <= 3; first++) begin
           bits = '0;
-          for (int k = 0; k < 48; k++) begin
+          for (int k = 0; k < 24 * ((CELLS - first) / 3 + 1); k++) begin
             mask = masks[k % 24][j];
             for (int other = 0; other < 4; other++)
               if (other != layer)
@@ -1127,7 +1138,7 @@ module fornax_lnk_tb;
     // cases
     static task automatic load_case(input string name);
       string folder;
-      folder = {"tests/cases/", name, "/"};
+      folder = {CASES, name, "/"};
       case_name = name;
       meta[0] = 0;
       meta[1] = 0;

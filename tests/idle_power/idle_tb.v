@@ -1,9 +1,16 @@
 `timescale 1ns/1ps
-// Activity of fornax_lnk for the idle power check: a full-load window or an idle window
+// Activity of fornax_lnk, or of fornax_lnk8 with FORNAX_LNK8, for the idle power check: a full-load
+// window or an idle window
 
 module idle_tb;
 
+`ifdef FORNAX_LNK8
+    localparam CELLS = 8;
+    localparam CASES = "tests/cases/eight_cells/workload";
+`else
     localparam CELLS = 6;
+    localparam CASES = "tests/cases/workload";
+`endif
     localparam EVENT_BITS = (CELLS + 2) * 64;
     localparam DICT_WORDS = 3072;
     localparam MAX_EVENTS = 256;
@@ -58,7 +65,11 @@ module idle_tb;
 
     // The slice is its own neighbour on both sides, so every halo strobe
     // arrives in its window with a real track.
+`ifdef FORNAX_LNK8
+    fornax_lnk8 dut (
+`else
     fornax_lnk dut (
+`endif
         .clk_core(clk_core),
         .rst_core_n(rst_core_n),
         .pix_data(pix_data),
@@ -102,7 +113,7 @@ module idle_tb;
 
     initial begin
         if (!$value$plusargs("cases=%s", cases))
-            cases = "tests/cases/workload";
+            cases = CASES;
         if (!$value$plusargs("vcd=%s", vcd_file))
             vcd_file = "activity.vcd";
         if (!$value$plusargs("window=%s", window))

@@ -1,9 +1,14 @@
 `timescale 1ns/1ps
-// Four-state reset check of fornax_lnk, for the RTL and for netlists
+// Four-state reset check of fornax_lnk, or of fornax_lnk8 with FORNAX_LNK8, for the RTL and
+// for netlists
 
 module reset_tb;
 
+`ifdef FORNAX_LNK8
+    localparam CELLS = 8;
+`else
     localparam CELLS = 6;
+`endif
     localparam CORE_HALF_NS = 0.49;
     localparam RING_HALF_NS = 5.0;
 
@@ -47,7 +52,11 @@ module reset_tb;
     reg  [15:0]           scan_in = {16{1'bx}};
     wire [15:0]           scan_out;
 
+`ifdef FORNAX_LNK8
+    fornax_lnk8 dut (
+`else
     fornax_lnk dut (
+`endif
         .clk_core(clk_core),
         .rst_core_n(rst_core_n),
         .pix_data(pix_data),

@@ -1,10 +1,15 @@
 `timescale 1ns/1ps
-// Scan shift of every chain of a fornax_lnk netlist, at 100 MHz on both clocks
+// Scan shift of every chain of a fornax_lnk netlist, or of fornax_lnk8 with FORNAX_LNK8, at
+// 100 MHz on both clocks
 
 module scan_tb;
 
     localparam CHAINS = 16;
+`ifdef FORNAX_LNK8
+    localparam CELLS = 8;
+`else
     localparam CELLS = 6;
+`endif
     localparam HALF_NS = 5.0;
 
     // Room behind the longest chain for every chain's marker to come out
@@ -35,7 +40,11 @@ module scan_tb;
     // chain lengths, inversions and where each chain comes out
     `include "chains.vh"
 
+`ifdef FORNAX_LNK8
+    fornax_lnk8 dut (
+`else
     fornax_lnk dut (
+`endif
         .clk_core(clk),
         .rst_core_n(1'b1),
         .pix_data(256'd0),
