@@ -213,9 +213,12 @@ foreach {bus places} [list pix_data $pixel_x trk_data $track_x] {
         fail "$bus pins do not run west to east in bit order"
     }
 }
-set span_left [lindex $pixel_x 0]
-set span_right [lindex $pixel_x end]
-set column [expr {double($span_right - $span_left) / ($cell_count + 2)}]
+# The pixel pins sit at the middles of equal pitches, so the columns start half a pitch west of
+# the first pin and end half a pitch east of the last
+set pixel_pitch [expr {double([lindex $pixel_x end] - [lindex $pixel_x 0]) / ([llength $pixel_x] - 1)}]
+set span_left [expr {[lindex $pixel_x 0] - $pixel_pitch / 2}]
+set span_right [expr {[lindex $pixel_x end] + $pixel_pitch / 2}]
+set column [expr {($span_right - $span_left) / ($cell_count + 2)}]
 for {set cell 0} {$cell < $cell_count} {incr cell} {
     foreach x [lrange $track_x [expr {24 * $cell}] [expr {24 * $cell + 23}]] {
         set index [expr {int(($x - $span_left) / $column)}]
