@@ -8,7 +8,10 @@ Fornax-LNK interface specification and the Fornax-LNK plan, with the run or
 check that covers it. Bench runs are named by their ``+test`` argument.
 Routed figures come from the last full pass to GDS and sign-off on the
 frozen RTL (runs, halo pins), and what that pass did not measure is marked
-so.
+so. Findings D8-1 to D8-4 come from the same kind of review of the
+eight-cell derivative ``fornax_lnk8`` (Fornax-LNK plan, Eight-cell
+derivative). Their fixes are as built for it, and their runs are the
+derivative's.
 
 .. list-table::
    :header-rows: 1
@@ -209,6 +212,66 @@ so.
        side samples it after the synchronized acknowledge. Reading the low
        half captures the high half.
      - Crossings check of the sign-off. Counter reads during ``workload``.
+   * - D8-1
+     - The bench, the reset, scan and idle-power benches and the cases are
+       fixed at six cells. A derivative configuration that reuses them
+       simulates ``fornax_lnk`` with six cells, prints 272 cycles and 256
+       cycles per event, and passes both goals while the fourth mask stage,
+       pixel pins 171 to 213 and ``trk_data[191:144]`` are never simulated.
+     - high
+     - One define (``FORNAX_LNK8``) selects ``fornax_lnk8`` and its cell
+       count in every bench. The model writes an eight-cell case set, the
+       derivative has its own design description, and the plan gives the
+       expected eight-cell figures.
+     - The derivative's bench (commit 4c3d338): 12 of 12 runs pass, with
+       ``fornax_lnk8`` as the design under test. ``workload`` prints 273
+       cycles at ``HALO_WINDOW`` 1 and 256 cycles per event, and ``halo``
+       272 to 275 at windows 0 to 3. Coverage 100% of lines and 99.22% of
+       branches, mutants 28 of 30 and 17 of 20 in control logic. The five
+       survivors (0, 11, 91, 98 and 109) have no test yet that catches them.
+   * - D8-2
+     - The sign-off settings common to both blocks allow
+       ``pix_data[167..255]`` unread, but at eight cells pins up to 213
+       carry live bits, so a netlist that drops 43 live pins passes. The
+       supply points are the base's pads, and a core 1% wider than
+       estimated adds a pad column that the list lacks.
+     - medium
+     - Only the settings that do not depend on the size stay common. Unread
+       inputs and supply points are kept for each block. The derivative
+       allows ``pix_data[214..255]`` (reserved) and ``pix_data`` 14, 15, 16
+       and 210 to 213 (only SL3 pixels of the halo cells, outside every SL3
+       range). Its supply points come from ``make supply-points`` on its
+       floorplan.
+     - The derivative's sign-off: the structure check passes with these 69
+       unread inputs listed and no listed name unmatched. The IR check
+       feeds 81 VDD and 72 VSS points, the fifth VSS pad column included,
+       and reads 0.743% (estimate).
+   * - D8-3
+     - The outline is frozen in the base's floorplan settings and the
+       floorplan check reads them by path. An eight-cell netlist in the
+       base's outline places at about 58% of the core, inside the check's
+       band, at 3:2, and no die goal exists yet.
+     - medium
+     - The derivative has its own floorplan settings, with its outline
+       derived by the base's rule. The floorplan check reads the settings
+       of the block that it checks and fails a layout of another block or
+       another core size.
+     - The floorplan check passes on the derivative's placement (51.3%) and
+       fails on the derivative placed in the base's outline (58.9%). That
+       placement is the fault ``base_outline`` of the derivative's sign-off,
+       which its whole run caught. The sign-off reports ``die_area_um2`` as
+       41,072 um2, but the derivative's limits do not yet hold it as a
+       goal.
+   * - D8-4
+     - Four bases and three derivatives (4 x 6 + 3 x 8 = 48) put a six-cell
+       slice beside an eight-cell one. Their halo strobes leave one cycle
+       apart, so at ``HALO_WINDOW`` 0 both miss every strobe and a clone
+       across the boundary is sent twice. The halo pins also sit at
+       different heights on dies of different height.
+     - medium
+     - A chip uses one kind of slice only, six derivatives or eight bases.
+     - None in the block. The Fornax-LNK integration notes state the rule
+       (Eight-cell derivative, One kind of slice per chip).
 
 A second review of the plan, again by reading it against the requirements,
 gave five more cases. They were worked through the design as built at six

@@ -7,6 +7,9 @@ the same event stream, sweeps its own cells, and swaps its edge tracks with
 the slices on either side over the halo ports. The slices of a chip share a
 configuration ring, which loads the same dictionary into all of them. A
 routed slice is 231.228 x 154.98 um, with its long edges north and south.
+A chip can instead be built from six slices of the eight-cell derivative
+``fornax_lnk8``, but not from a mix of the two (see Eight-cell
+derivative).
 The ports, formats and registers are specified in the Fornax-LNK interface
 specification, and the floorplan and clocks in the Fornax-LNK plan.
 
@@ -562,3 +565,251 @@ simulation model, and these figures must then be measured again. The
 platform's simulation model ORs a write into the stored word. Our
 simulations use a corrected model with the same pins, and a chip-level
 simulation must do the same.
+
+Eight-cell derivative
+---------------------
+
+``fornax_lnk8`` is the slice of eight cells (Fornax-LNK plan, Eight-cell
+derivative), and six of them cover a chip's 48 cells. Its ports, formats,
+registers, port budgets, clocks, resets, ring and scan protocol are the
+base's, and the sections above apply to it, except that ``trk_data`` has
+192 bits, cell 8 is the east edge cell, and the layout figures are those
+below. Our cell 0 is then the west slice's cell 8, and our cell 9 is the
+east slice's cell 1. The figures below come from the routed layout of
+commit ee326b8 and its sign-off, whose whole run passed every check except
+the record check (runs, derivative sign-off). The derivative is
+therefore not yet signed off.
+
+One kind of slice per chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A chip uses six derivatives or eight bases, and does not mix them. A mix
+such as four bases and three derivatives (4 x 6 + 3 x 8 = 48) puts a
+six-cell slice beside an eight-cell one, and two things then go wrong at
+that boundary:
+
+* The derivative has four mask stages in each direction against the base's
+  three, so its send cycle ``S`` comes 12 cycles after the cycle that
+  presents address 255, one cycle after the base's. Two such neighbours
+  that take an event in the same cycle see each other's strobe at
+  ``d = +1`` and ``d = -1``. At ``HALO_WINDOW`` 0 both miss it, treat the
+  neighbour's track as not found, and a clone across the boundary is sent
+  twice. A larger window spends one cycle of its budget on the offset.
+* The halo pins sit at different heights on dies of different height
+  (table below), so an output pin no longer faces the input pin that it
+  drives.
+
+The block cannot tell what its neighbour is, so the rule rests on the chip
+(Fornax-LNK design review, D8-4).
+
+Derivative hand-off views
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make BLOCK=fornax_lnk8 views`` writes the views of the derivative from its
+final layout into ``build/flow8/views``, at 980 ps, in the same way as the
+base's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Derivative (``make BLOCK=fornax_lnk8 views``)
+   * - Gate-level netlist
+     - ``build/flow8/views/fornax_lnk8.v``
+   * - Parasitics
+     - ``build/flow8/views/fornax_lnk8.spef``
+   * - GDS
+     - ``build/flow8/views/fornax_lnk8.gds``
+   * - Abstract LEF
+     - ``build/flow8/views/fornax_lnk8.lef``
+   * - Timing model, SS (0.63 V, 100 C)
+     - ``build/flow8/views/fornax_lnk8_slow.lib``
+   * - Timing model, TT (0.70 V, 25 C)
+     - ``build/flow8/views/fornax_lnk8_typical.lib``
+   * - Timing model, FF (0.77 V, 0 C)
+     - ``build/flow8/views/fornax_lnk8_fast.lib``
+   * - Constraints, functional mode
+     - ``build/flow8/views/fornax_lnk8_func.sdc``
+   * - Constraints, shift mode
+     - ``build/flow8/views/fornax_lnk8_shift.sdc``
+
+What Hand-off views and SRAM estimates say of the base's views holds for
+these. The GDS refers to ``fakeram_256x64`` without defining it, and the
+three timing models were written with the SRAM's typical-only timing, so
+the internal timing that they take as met, the SRAM paths included, is an
+estimate.
+
+Derivative outline and pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is 247.752 x 165.780 um, with its long edges north and
+south, and its twelve SRAMs stand in the north-west and north-east corners.
+Pins on the north and south edges are on M5, and pins on the west and east
+edges on M4, every group at least 2 um from the corners. The positions
+below were read from the routed layout of commit ee326b8. Horizontal
+positions count from the die's west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Placement
+   * - north
+     - ``pix_data``, ``pix_valid``, ``pix_last``, ``pix_ready``
+     - 259
+     - ``pix_data`` pins 0 to 213 over the ten cell columns between the
+       banks (47.63 to 200.08 um), pins 214 to 255 (unused) over the east
+       bank, and the three handshake pins between pins 106 and 107
+   * - south
+     - ``trk_data``
+     - 192
+     - each cell's 24 pins under its own column, from 62.94 um (bit 0) to
+       184.81 um (bit 191)
+   * - south, middle
+     - ``rst_core_n``, ``clk_core``, ``trk_valid``
+     - 3
+     - between the tracks of cells 4 and 5, ``clk_core`` at 123.85 um
+   * - south, west end
+     - ``clk_ring``, ``rst_ring_n``, ``ring_in_*``, ``ring_out_*``
+     - 36
+     - below the west bank, 3.66 to 44.70 um
+   * - south, east end
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 33
+     - below the east bank, 203.10 to 244.04 um
+   * - west, south end
+     - ``halo_w_*``
+     - 50
+     - below the west bank, see the table below
+   * - east, south end
+     - ``halo_e_*``
+     - 50
+     - below the east bank, at the same heights as the west edge
+
+The halo pins keep the base's order and directions (Halo pin order), with
+position 0 lowest on both edges. They spread from 2 um above the core's
+south edge up to the keep-out of the lowest SRAM, 0.624 or 0.672 um apart on
+the M4 track grid, and so stand higher and further apart than the base's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - West edge
+     - East edge
+     - Derivative, centre height (um)
+     - Base, centre height (um)
+   * - 0
+     - ``halo_w_in_valid``
+     - ``halo_e_out_valid``
+     - 3.420
+     - 3.276
+   * - ``1 + i`` (1 to 24)
+     - ``halo_w_in_data[i]``
+     - ``halo_e_out_data[i]``
+     - 4.044 to 18.588
+     - 3.708 to 13.308
+   * - 25
+     - ``halo_w_out_valid``
+     - ``halo_e_in_valid``
+     - 19.260
+     - 13.740
+   * - ``26 + i`` (26 to 49)
+     - ``halo_w_out_data[i]``
+     - ``halo_e_in_data[i]``
+     - 19.884 to 34.428
+     - 14.172 to 23.772
+
+The west and east heights of the routed derivative agree pin by pin, so two
+derivatives placed side by side at the same height link straight across,
+as two bases do. The abstract LEF gives the exact coordinates.
+
+Derivative supplies
+~~~~~~~~~~~~~~~~~~~
+
+The derivative assumes the base's bump pattern laid over its die. The
+first VDD pad is centred 13.58 um from the die's west and south edges and
+the first VSS pad 38.58 um from them, each rail on a 50 um grid of 16 um
+pads. That gives 15 VDD pads and 15 VSS pads, five columns of three each.
+The fifth VSS column, centred 238.58 um from the west edge, is the one that
+the narrower base lacks. The pads land on 27 VDD and 24 VSS pieces of the
+M9 straps, which are the supply pins of the abstract LEF, and the IR
+analysis feeds each at three points as in the base (153 points).
+
+On this pattern the largest static drop in the routed derivative is 5.20 mV
+on VDD (0.743% of the supply), at the east bank's outer SRAM in the
+north-east corner, and 4.1 mV on VSS, in the sign-off of the build of commit
+ee326b8. Both rest on the assumed 1.6 mW per SRAM and are estimates.
+
+Derivative insertion delay and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing models of the derivative include the insertion delay, as the
+base's do. The mean arrival at the registers comes from the sign-off of the
+routed derivative, and the earliest and latest sinks (registers and SRAM
+clock pins) from our skew script on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk_core``, mean
+     - 317.8
+     - 226.2
+     - 174.8
+   * - ``clk_core``, earliest to latest sink
+     - 308.6 to 346.4
+     - 215.5 to 248.0
+     - 163.1 to 194.6
+   * - ``clk_ring``, mean
+     - 135.3
+     - 98.6
+     - 77.7
+
+The core tree of the derivative is about 30 ps later at SS than the
+base's, so a chip tree must take these figures, not the base's.
+
+Every hold check inside the derivative closes with at least 11.2 ps beyond
+the 8 ps hold uncertainty at the fast corner in both modes, 12.9 ps at the
+typical corner and 14.2 ps at the slow corner (sign-off). The worst path
+runs from ``scan_in[5]`` to the scan input of ``u_resolver.trk_data[56]``.
+The 10 ps allowance for a chip top is therefore kept, with 1.2 ps to spare
+against the base's 4.4 ps. Note that the flow's timing of the same
+layout read 9.9 ps at the fast corner, so the margin is small and should
+be checked again in the chip's flat timing.
+
+Derivative scan
+~~~~~~~~~~~~~~~
+
+The scan ports and the protocol are the base's (Scan). The chains of the
+routed derivative are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops per chain
+     - Lockup latches
+     - Output
+   * - 0
+     - 918
+     - 2
+     - not inverted
+   * - 1 to 8
+     - 918
+     - 0
+     - not inverted
+   * - 9 to 15
+     - 917
+     - 0
+     - inverted
+
+Chain 0 carries the 193 flops of the ring node, as in the base. A full load
+takes 918 shift cycles, 9.18 us at 100 MHz. The lengths come from the scan
+flush of the routed netlist, which shifted a pattern through all sixteen
+chains without error.

@@ -17,7 +17,9 @@ specification. The design accepts ``PHI_CELLS`` from 6 to 10 at the same
 event rate. It was planned at 8 and is built with ``PHI_CELLS = 6``, the
 size that came nearest the planned instance count at the first synthesis
 (see the die outline). Every size below is for six cells. A chip's 48 phi
-cells of 1.25 degrees then take eight slices.
+cells of 1.25 degrees then take eight slices. The eight-cell derivative
+``fornax_lnk8``, built from the same RTL for chips of six slices, is
+described at the end of this plan.
 
 Design
 ------
@@ -869,3 +871,176 @@ sign-off, the four-state reset simulation, the scan flush and the idle
 power check had run on it. Every later change to ``rtl/`` needs a reason
 from a report, a review finding or a failing test, and is recorded in
 runs/ with that reason.
+
+Eight-cell derivative
+---------------------
+
+A chip of base slices needs eight of them for its 48 cells. The derivative
+``fornax_lnk8`` is the slice of eight cells, so that six of them cover a
+chip. Its top module sets ``PHI_CELLS = 8`` on ``fornax_lnk`` under a cell
+name of its own, so that the netlists, layouts and views of both blocks can
+sit in one chip. The RTL is the frozen RTL of the base, and the clocks,
+modes, resets, port names, constraints and SRAMs are the base's. It is built
+from the same checkout with ``make BLOCK=fornax_lnk8``, from layout settings
+that include the base's and add an outline of its own, and it is signed off
+as ``fornax_lnk8`` with the base's targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Derivative
+   * - top module
+     - ``fornax_lnk``
+     - ``fornax_lnk8``
+   * - ``trk_data``
+     - 144 bits
+     - 192 bits
+   * - event bits, pixel pins that carry them
+     - 512, pins 0 to 170
+     - 640, pins 0 to 213
+   * - matchers
+     - 6
+     - 8
+   * - mask stages in each direction (``ceil(PHI_CELLS / 2)``)
+     - 3
+     - 4
+   * - clock gates
+     - 16
+     - 20
+   * - send cycle ``S`` after the cycle that presents address 255
+     - 11 cycles
+     - 12 cycles
+   * - latency, ``268 + ceil(PHI_CELLS / 2) + w``
+     - 271 to 274 cycles
+     - 272 to 275 cycles
+
+Each 24-bit track of ``trk_data`` leaves under the column of its matcher, and
+each pixel pin stands over the column that it feeds, as in the base. The
+fourth mask stage adds one cycle to the latency, 273 cycles at the reset
+value of ``HALO_WINDOW`` and 275 at a window of 3, still 5 under the limit.
+
+Derivative die outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the base's rule. The first synthesis of the derivative
+(runs, derivative first synthesis, commit ee326b8) gave 71,863 cells,
+14,689 registers and 18,727.6 um2, in which the twelve SRAMs count at their
+Liberty area of 688 um2, so the standard cells take 10,472 um2. With the
+SRAMs' footprint of 8,427 um2 the core at 47% needs
+(10,472 + 8,427) / 0.47 = 40,211 um2. At 3:2 that is 245.59 x 163.73 um.
+Rounded to whole sites and rows the core is 245.592 x 163.620 um, 4,548
+sites by 606 rows, at 47.0%. With the base's margin of 1.08 um the die is
+247.752 x 165.780 um, or 41,072 um2, 15% more than the base's 35,836 um2.
+The derivative's layout settings freeze this core size. An eight-cell
+synthesis of the RTL before the review fixes had given 70,755 cells and
+about 10,340 um2 of standard cells.
+
+Derivative floorplan
+~~~~~~~~~~~~~~~~~~~~
+
+The SRAM banks keep the base's corners, columns, orientations and
+channels, stacked from the north edge of the taller core. The west columns
+stand at 1.080 um (``MY``) and 28.566 um (``R0``), the east inner column at
+202.446 um (``MY``) and the east outer one at 229.952 um (``R0``). The rows of
+SRAMs have their south edges at 122.688, 79.728 and 36.768 um, again
+multiples of 0.048 um.
+
+Each bank still takes 46.2 um from its core edge to the inner column's
+keep-out, which leaves 153.16 um between the banks (47.29 to 200.45 um from
+the die's west edge). The pins divide it into ten columns of 15.32 um, the
+eight cells from west to east and a halo cell at each end. The columns are
+10% narrower than the base's 17.08 um, and the core is 10.8 um taller. Each
+mask stage lies at the boundary of the two columns that it feeds, now at the
+boundaries between cells 1 and 2, 3 and 4, 5 and 6, and 7 and 8.
+
+The three SRAMs of a column with their gaps take 127.92 um of the 163.62 um
+height, which leaves 35.70 um below each bank (33.70 um below its
+keep-out), against 24.9 um in the base. The pins follow the base's rules:
+
+* The pixel band lies along the north edge. Pins 0 to 213 spread over the
+  ten columns, about 0.72 um apart, and pins 214 to 255, reserved at eight
+  cells, go over the east bank. The three handshake pins sit between pins
+  106 and 107.
+* The tracks leave along the south edge, each cell's 24 pins under its own
+  column, about 0.64 um apart. ``rst_core_n``, ``clk_core`` and ``trk_valid``
+  sit between the tracks of cells 4 and 5.
+* The halo pins lie on M4 at the south ends of the west and east edges,
+  between 2 um above the core's south edge and the keep-out of the lowest
+  SRAM, so at 3.420 to 34.428 um above the die's south edge. Their order is
+  the base's, and the heights are given in the Fornax-LNK integration notes.
+* The ring pins stay at the west end of the south edge and the scan pins at
+  its east end.
+
+Derivative scan and supplies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has 14,681 scan flops on the same sixteen chains, nine of
+918 flops and seven of 917, stitched by location as in the base. Chain 0
+carries the 193 flops of the ring node between its two lockup latches. A
+full load takes 918 shift cycles, 9.18 us at 100 MHz.
+
+The power grid is the base's. The bumps follow the base's pattern laid over
+the larger die: pads on a 50 um grid per rail, the first VDD pad 13.58 um
+and the first VSS pad 38.58 um from the die's west and south edges. Across
+247.752 um there is room for five columns of each rail, and up 165.78 um for
+three rows, so the derivative has 15 VDD pads and 15 VSS pads. The base has
+only four columns of VSS pads, because a fifth, centred at 238.58 um, would
+overhang its 231.228 um die. The pads land on 27 VDD and 24 VSS pieces of
+the M9 straps, and the IR analysis feeds each piece at three points, 153 in
+all against the base's 144. ``make supply-points`` derives these points from
+the block's floorplan for its sign-off configuration, so that they follow
+the outline.
+
+Derivative budgets
+~~~~~~~~~~~~~~~~~~
+
+Every target, limit and budget of the base holds unchanged: setup at SS
+with OCV and hold at SS and FF at 980 ps, the 10 ps hold allowance for a
+chip top, 650 ps of logic per stage at 943 ps, the port budgets, core skew,
+SLVT share, idle power, static IR drop, latency and event rate. The flow
+repairs at 943 ps as in the base, and the derivative's setup slack at
+943 ps is recorded. A stepping B of the derivative is left for later. The
+die area of the derivative is reported by the sign-off, but its limits file
+does not yet hold it as a goal.
+
+The routed figures below come from the layout of commit ee326b8 and its
+sign-off, and the bench figures from the bench of commit 4c3d338 (runs,
+derivative layout and derivative sign-off), at 980 ps unless a row says
+otherwise.
+
+.. list-table:: Targets of the derivative
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Status
+   * - setup at SS with OCV, hold at SS and FF
+     - 980 ps
+     - setup WNS +73.9 ps at 980 ps (sign-off) and +48.7 ps at 943 ps (flow
+       report), hold +11.2 ps at FF and +14.2 ps at SS (sign-off)
+   * - event interval
+     - 256 cycles or less
+     - 256 cycles (workload run)
+   * - latency
+     - 280 cycles or less
+     - 273 cycles at ``HALO_WINDOW`` 1 (workload run), 275 at 3 (halo run)
+   * - core skew
+     - 80 ps or less
+     - 37.8 ps at SS, 32.5 ps at TT, 31.4 ps at FF (skew script, routed)
+   * - SLVT share
+     - 25% of cells or less
+     - 3.2% (SLVT script, routed)
+   * - idle power
+     - 15% of standard-cell power at full load or less
+     - 8.48% on the routed netlist with its parasitics (estimate,
+       typical-only SRAM model)
+   * - static IR drop
+     - 3% per rail (21 mV at 0.7 V)
+     - 0.743% (5.20 mV, VDD) in sign-off (estimate)
+
+The whole sign-off of this build passed every check except the record
+check, which finds no recorded figures of the derivative yet, so the
+derivative is not signed off until a run with ``--record`` has written
+them.

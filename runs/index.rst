@@ -155,6 +155,46 @@ One row per run that decided something. Timing is at the slow corner and
      - 0
      - 10,006
 
+   * - `Derivative, first synthesis <lnk8_synthesis.rst>`_, 8 cells
+     - ee326b8
+     - synthesis
+     - -127.2 (estimate)
+     - -14,865 (estimate)
+     - 
+     - 
+     - 
+     - 10,472
+
+   * - `Derivative, placement to global route <lnk8_layout.rst>`_
+     - ee326b8
+     - global route
+     - +46.8 (placement), +54.9 (global route)
+     - 0
+     - +17.1 (FF, global route)
+     - 0, one gcell edge one track over its adjusted capacity after repair
+     - not routed
+     - 12,201 (placed)
+
+   * - `Derivative, routed <lnk8_layout.rst>`_
+     - ee326b8
+     - GDS
+     - +48.7 (943 ps), +67.2 (980 ps)
+     - 0
+     - +9.9 (FF, flow report)
+     - 0
+     - 0 (router)
+     - 13,125
+
+   * - `Derivative, sign-off <lnk8_signoff.rst>`_
+     - build of ee326b8, bench of 4c3d338
+     - GDS, whole sign-off of ``fornax_lnk8``, SIGNOFF FAIL on the record check alone
+     - +48.7 (943 ps, flow), +73.9 (980 ps, sign-off)
+     - 0
+     - +11.2 (FF, sign-off)
+     - 0
+     - 0
+     - 13,125
+
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision. It is written by ``signoff run --record`` and is not edited
 by hand.

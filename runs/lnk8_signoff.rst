@@ -1,0 +1,179 @@
+Eight-cell derivative: sign-off
+===============================
+
+The derivative is signed off as ``fornax_lnk8`` (signoff 1.6d), with the
+base's targets in a limits file of its own, on the
+build of commit ee326b8 (derivative layout record) and with the bench of
+commit 4c3d338. We ran the command four times on that build, the last one
+whole:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+     - Result
+   * - early, on the placed DEF
+     - lock, placement, exceptions, constrained, sdc
+     - 5 passed, in 3 minutes 6 seconds
+   * - layout
+     - every check of the layout and netlists, without lock, design, the
+       bench, coverage, mutants, gate-level simulation, power, goals, faults
+       and record
+     - 20 passed, antenna and levels not applicable, in 21 minutes
+       44 seconds
+   * - bench
+     - lock, design, bench, coverage, mutants
+     - 5 passed
+   * - whole run
+     - every check, and the three faults that each whole run plants
+     - 29 passed, record failed, in 25 minutes 20 seconds
+
+The whole run ends:
+
+.. code-block:: text
+
+   PASS  faults       3 of 3 items passed, 90 s
+           pass unreset_run: the command exited with 2 and printed 'RESET FAIL'
+           pass slvt_everywhere: the command exited with 2 and printed 'slvt_share: FAIL'
+           pass base_outline: the command exited with 2 and printed 'check_floorplan: FAIL'
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for fornax_lnk8: run once with --record, and commit it
+   SIGNOFF FAIL fornax_lnk8 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
+
+Every check of the design passed, the gate-level simulation (24 of 24) and
+the power check included, and each of the three faults was caught. The one
+failure is the record check, because none of the runs had ``--record``, so
+``runs/signoff.csv`` holds no row of the derivative to compare with. The fix
+is a run with ``--record`` on this build and a commit of the rows that it
+writes, which is the next work. Until then the derivative is not signed
+off. The summary lines of the whole run are kept in
+``runs/signoff_full8.txt``.
+
+Figures
+-------
+
+The figures of the routed derivative, the same in the layout run and the
+whole run, with the base's closure run beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivative, 980 ps
+     - Base, 980 ps
+   * - Setup slack, ``func`` SS / TT / FF
+     - +73.9 / +184.1 / +240.8 ps
+     - +95.7 / +205.0 / +261.0 ps
+   * - Setup slack, ``shift`` SS / TT / FF
+     - +4,838.3 / +4,879.5 / +4,902.8 ps
+     - +4,837.9 / +4,880.7 / +4,906.2 ps
+   * - Hold slack, ``func`` and ``shift``, SS / TT / FF
+     - +14.2 / +12.9 / +11.2 ps
+     - +33.9 / +22.2 / +14.4 ps
+   * - Die area
+     - 41,072 um2 (247.752 x 165.780 um)
+     - 35,836 um2
+   * - Placed cells, cell area, utilization
+     - 90,950, 13,125 um2, 54.0%
+     - 67,825, 10,006 um2, 52.7%
+   * - Static IR drop, worst rail (estimate)
+     - 0.743% (5.20 mV, VDD)
+     - 0.63% (4.40 mV, VSS)
+   * - Wire length
+     - 727,071 um
+     - 544,500 um
+   * - DRC, router violations, LVS
+     - 0, 0, pass
+     - 0, 0, pass
+
+The setup path is the fan-out of ``pix_valid`` into the pixel port
+register, and the hold path runs from ``scan_in[5]`` to the scan input of
+``u_resolver.trk_data[56]``:
+
+.. code-block:: text
+
+   pass setup/func/SS: 0.073934 ns (at least 0), pix_valid to u_slice.u_loader.port_data[130]$_SDFFE_PP0P_/D
+   pass hold/func/FF: 0.011215 ns (at least 0), scan_in[5] to u_slice.u_resolver.trk_data[56]$_SDFFE_PP0P_/SI
+   pass drop/VDD: 0.743 % (at most 3), 5.2 mV at u_slice.u_bank_east.u_sram_0.u_ram (238.312, 143.856)
+   pass unread_input: 0 unlisted unread inputs
+   note: unread inputs that are listed: 69
+   note: static, with ideal supplies: VDD at the 81 points of power.sources; VSS at the 72 points of power.sources
+
+The hold slack at FF keeps the 10 ps allowance for a chip top with 1.2 ps to
+spare, against 4.4 ps in the base. The flow's timing of the same
+layout read 9.9 ps, so that margin is thin. For setup, the flow's timing of
+the final database reads +67.2 ps at 980 ps, 6.7 ps below the sign-off, and
++48.7 ps at 943 ps. The sign-off reads a clock skew of 26.3 ps, a clock
+slew of 31.2 ps and a port skew of 17.1 ps. The structure check found the
+69 unread inputs that the derivative's configuration lists and no others
+(42 reserved pixel pins, 7 pixel pins that carry only SL3 pixels of the
+halo cells, and 20 halo track bits), and the IR analysis fed the
+derivative's 153 supply points.
+
+Bench
+-----
+
+The bench run of commit 4c3d338 simulated ``fornax_lnk8`` with the
+eight-cell cases:
+
+.. code-block:: text
+
+   pass dut: fornax_lnk8 must stand once, as dut; found: fornax_lnk_tb.dut
+   199791.620 ns: workload: first event 273 cycles, later events 273 cycles
+   pass lines: 100 % (at least 90), 595 of 595 covered
+   pass branches: 99.222 % (at least 90), 255 of 257 covered; not rtl/loader.v:236 (else), rtl/loader.v:243 (else)
+   pass all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+   pass control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+All twelve runs passed, with 256 cycles per event, and the halo run gave
+272, 273, 274 and 275 cycles at windows 0 to 3. The mutants pass their
+bars (26 of 30 and 14 of 20), but five survive, and no test catches them
+yet (lines shortened):
+
+.. code-block:: text
+
+   survivor 0 (all): rtl/mask_select.v:51: u_slice.u_matcher[4].u_cell.u_east.g_lane[4].u_select.sl1_select[2] stuck at 0
+   survivor 11 (all): rtl/wide_counter.v:14: u_slice.u_registers.g_counter[3].u_counter.count[31] stuck at 0
+   survivor 91 (control): rtl/resolver.v:233: u_slice.u_resolver.latency_running_b stuck at 1
+   survivor 98 (control): rtl/resolver.v:222: '~(finish & ~event_tag)' stuck at 1
+   survivor 109 (control): rtl/lane_group.v:189: u_slice.u_matcher[3].u_cell.u_east.fold_last inverted
+
+Own checks
+----------
+
+Our scripts ran on the routed derivative (``make BLOCK=fornax_lnk8
+check-skew check-slvt reset-sim scan-sim idle-power``):
+
+.. code-block:: text
+
+   clock_skew: SS, 14492 registers and 12 SRAMs, latency 308.6 to 346.4 ps, skew 37.8 ps (limit 80 ps)
+   clock_skew: TT, 14492 registers and 12 SRAMs, latency 215.5 to 248.0 ps, skew 32.5 ps (limit 80 ps)
+   clock_skew: FF, 14492 registers and 12 SRAMs, latency 163.1 to 194.6 ps, skew 31.4 ps (limit 80 ps)
+   slvt_share: 90950 cells, LVT 3614, RVT 84400, SLVT 2936, SLVT share 3.2% (limit 25%)
+   RESET PASS (RTL and synthesized netlist)
+   SCAN PASS: 16 chains flushed, 1046 shift cycles
+   idle_power: full load, standard cells 50.140 mW (SRAMs 34.486 mW beside)
+   idle_power: idle, standard cells 2.704 mW, SRAMs 1.547 mW (leakage 1.547 mW), total 4.251 mW
+   idle_power_pct 8.48
+   idle_power: PASS, limit 15%
+
+No bit of ``trk_data`` or of the other data outputs was unknown after
+reset. The scan flush found nine chains of 918 flops and seven of 917. The
+stitch report counts 920 cells on chain 0, its 918 flops and the two
+lockup latches around the ring node's segment. The idle power, 8.48% of
+the full-load standard-cell power against 10.32% in the base, rests on the
+typical-only SRAM model and is an estimate. The SRAMs' leakage is the same
+1.55 mW, while the full-load power of the standard cells rose from 38.50 to
+50.14 mW.
+
+Not checked
+-----------
+
+* The die area is reported (``die_area_um2`` 41,072.33) but not judged,
+  because the derivative's limits file holds no die area goal yet.
+* The DRC deck ran on 85 of the die's 425 windows, and the kit has no
+  antenna rules.
+* Timing that touches the SRAMs, the IR drop and the idle power rest on the
+  typical-only SRAM model and are estimates.
+* No stepping B of the derivative was built.
