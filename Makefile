@@ -41,14 +41,15 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench$(BLOCK_SUFFIX)
 
 # Everything that runs on each landing: the model, then both blocks side by side, each with its
-# bench, placement, early sign-off, equivalence and floorplan check
+# bench, placement, early sign-off, equivalence and floorplan check. Each block's own make runs
+# one job at a time, because the stock flow's stages must not overlap.
 BLOCK_CI := bench place early equiv check-floorplan
 
 ci: check-tools check-model
 	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-fornax_lnk ci-fornax_lnk8
 
 ci-fornax_lnk ci-fornax_lnk8: ci-%:
-	$(MAKE) --no-print-directory BLOCK=$* $(BLOCK_CI)
+	$(MAKE) --no-print-directory -j1 BLOCK=$* $(BLOCK_CI)
 
 # Every result from a clean checkout to GDS: both blocks built side by side, stepping B on the
 # base, the project's own checks, then the three sign-off runs, one at a time. Each run renews
@@ -65,10 +66,10 @@ signoff:
 	exit $$status
 
 results-fornax_lnk:
-	$(MAKE) --no-print-directory BLOCK=fornax_lnk $(BLOCK_RESULTS) eco eco-views eco-checks
+	$(MAKE) --no-print-directory -j1 BLOCK=fornax_lnk $(BLOCK_RESULTS) eco eco-views eco-checks
 
 results-fornax_lnk8:
-	$(MAKE) --no-print-directory BLOCK=fornax_lnk8 $(BLOCK_RESULTS)
+	$(MAKE) --no-print-directory -j1 BLOCK=fornax_lnk8 $(BLOCK_RESULTS)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -15,7 +15,7 @@ ECO_HOLD_MARGIN_PS ?= 10
 ECO_ENV = $(FLOW_FILES_ENV) CLK_CORE_PERIOD_PS=$(ECO_PERIOD_PS) BASE_RESULTS=$(abspath $(FLOW_RESULTS)) \
 	ECO_RESULTS=$(abspath $(ECO_RESULTS)) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
 	ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_LIMIT_PCT=3
-ECO_STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ECO_STOCK_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(abspath $(ECO_DIR)) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" $(PNR_MAKE_VARS)
 

@@ -18,7 +18,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # The stock flow, with its synthesis step taken as done. Make then never rebuilds from the
 # netlist on its own, so the floorplan target starts from a fresh copy.
-STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+STOCK_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(abspath $(FLOW_DIR)) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" $(PNR_MAKE_VARS) \
 	-o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
