@@ -775,9 +775,11 @@ by ``+test``:
    * - ``tracks``
      - the tie case and the clone case, each back to back and then paced
    * - ``selects``
-     - every lane of every cell deciding a track, then near misses, in
-       which a mask's pixel on one superlayer is left out and the positions
-       one offset bit away from it are set, and the cell must stay empty
+     - every lane of every cell deciding a track as the only match in its
+       cell, with the dictionary loaded in six parts, then near
+       misses, in which a mask's pixel on one superlayer is left out and the
+       positions one offset bit away from it are set, and the cell must stay
+       empty
    * - ``ring``
      - hop counts, responses, broadcast, cut packets, full-rate bursts at a
        busy node, and a two-node ring with a broadcast dictionary load

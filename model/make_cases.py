@@ -427,6 +427,9 @@ def ties_case():
         (31, [(11, 250, 1, 0), (0, 255, 0, 0)]),
         (19, [(3, 8, 0, 1), (8, 12, 1, 0)]),
         (0, [(9, 200, 1, 0)]),
+        # one bank's best at address 254, the last but one of the sweep
+        (26, [(1, 77, 0, 0), (9, 254, 1, 0)]),
+        (24, [(10, 130, 0, 0), (4, 254, 0, 0)]),
     ]
     # strictly higher bin at a later address, and a lower one after it
     ladders = [

@@ -27,6 +27,8 @@ module fornax_lnk_tb;
   localparam int LATENCY_LIMIT = 280;
   localparam int EVENT_PERIOD  = 256;
   localparam int STEPS         = 48;
+  localparam int STEP_GROUPS   = 6;
+  localparam int GROUP_STEPS   = STEPS / STEP_GROUPS;
 
   // register map
   localparam logic [7:0] CONTROL        = 8'h00;
@@ -242,6 +244,12 @@ module fornax_lnk_tb;
   int                    line_count;
   int                    event_count;
   string                 case_name;
+
+  // select sweep, by group of steps
+  int                    group_line_start  [0:STEP_GROUPS];
+  int                    group_event_start [0:STEP_GROUPS];
+  int                    near_miss_first   [0:MAX_EVENTS-1];
+  logic [TRACK_BITS-1:0] target_tracks     [0:MAX_EVENTS-1];
 
   // pixel source
 
@@ -1020,14 +1028,20 @@ module fornax_lnk_tb;
   endfunction
 
   // Every lane of every cell decides a track in turn, with offsets that step through the window.
+  // We load the dictionary one group of eight steps at a time, so that each target is the only
+  // match in its cell and reaches trk_data. The SL0 offsets of a group lie in one cell of the
+  // window, so a match must take its SL0 pixel from its own cell's target and belong to the same
+  // step, and the lane and step offsets between cells keep the other lanes of that step from
+  // finding SL2 and SL3 pixels. The run checks every target against the expected tracks.
   // Then near misses: cells three apart see the masks of one step in all 24 lanes with one
   // superlayer missing, and the positions one offset bit away from it set, so that a select that
   // also answers a neighbouring offset makes a track appear. The masks are not tolerant, so a near
   // miss leaves its cell empty.
-  function automatic void make_select_case(input int events);
+  function automatic void make_select_case();
     logic [31:0] mask;
     logic [31:0] masks [0:23][0:STEPS-1];
     logic [EVENT_BITS-1:0] bits;
+    int group;
     int lane;
     int step;
     int index;
@@ -1035,7 +1049,8 @@ module fornax_lnk_tb;
     int slope;
     bit skip;
     bit used [0:23][0:2];
-    line_count = 0;
+    int size [0:STEP_GROUPS-1];
+    int filled [0:STEP_GROUPS-1];
     for (int l = 0; l < 24; l++)
       for (int j = 0; j < STEPS; j++) begin
         mask = 32'h0;
@@ -1050,61 +1065,110 @@ module fornax_lnk_tb;
         mask[1:0] = 2'((j / 16 + l) % 3);
         masks[l][j] = mask;
       end
-    for (int r = 0; r < 12; r++)
-      for (int j = 0; j < STEPS; j++) begin
-        dict_line[line_count] = {4'(r), 8'(4 * r + j), masks[2 * r + 1][j], masks[2 * r][j]};
-        line_count++;
-      end
-    event_count = events + NEAR_MISSES;
-    if (event_count > MAX_EVENTS)
+
+    // lines and events of each group, with near misses in all four superlayers below step 24
+    for (int g = 0; g < STEP_GROUPS; g++)
+      size[g] = 24 * GROUP_STEPS;
+    for (int j = 0; j < STEPS; j++)
+      size[j / GROUP_STEPS] += (j < 24) ? 12 : 6;
+    line_count = 12 * STEPS;
+    event_count = 0;
+    for (int g = 0; g < STEP_GROUPS; g++) begin
+      group_line_start[g] = 12 * GROUP_STEPS * g;
+      group_event_start[g] = event_count;
+      event_count += size[g];
+      filled[g] = 24 * GROUP_STEPS;
+    end
+    group_line_start[STEP_GROUPS] = line_count;
+    group_event_start[STEP_GROUPS] = event_count;
+    if (event_count > MAX_EVENTS) begin
       fail("bench: select sweep longer than the event store");
+      return;
+    end
+
+    for (int n = 0; n < line_count; n++) begin
+      group = n / (12 * GROUP_STEPS);
+      step = GROUP_STEPS * group + n % GROUP_STEPS;
+      lane = 2 * (n % (12 * GROUP_STEPS) / GROUP_STEPS);
+      dict_line[n] = {4'(lane / 2), 8'(2 * lane + step), masks[lane + 1][step], masks[lane][step]};
+    end
 
     // targets
-    for (int e = 0; e < events; e++) begin
+    for (int e = 0; e < 24 * STEPS; e++) begin
+      group = e / (24 * GROUP_STEPS);
+      index = group_event_start[group] + e % (24 * GROUP_STEPS);
       bits = '0;
       for (int c = 1; c <= CELLS; c++) begin
         lane = (e + 7 * c) % 24;
-        step = (e / 24 + 5 * c) % STEPS;
+        step = GROUP_STEPS * group + (e % (24 * GROUP_STEPS) / 24 + 5 * c) % GROUP_STEPS;
+        mask = masks[lane][step];
         for (int layer = 0; layer < 4; layer++)
-          set_layer_pixel(bits, c, layer, field_offset(masks[lane][step], layer),
-                          field_slope(masks[lane][step], layer));
+          set_layer_pixel(bits, c, layer, field_offset(mask, layer), field_slope(mask, layer));
+        target_tracks[index][24 * (c - 1) +: 24] = {1'b1, mask[29:24], 2'b11, mask[6:0], mask[13:7], 1'b1};
       end
-      event_bits[e] = bits;
-      halo_line[e] = 50'h0;
+      event_bits[index] = bits;
+      halo_line[index] = 50'h0;
+      near_miss_first[index] = 0;
     end
 
     // near misses, leaving out positions that are the missing superlayer of a mask with the same
     // inner offsets, which would then match
-    index = events;
-    for (int layer = 0; layer < 4; layer++)
-      for (int j = 0; j < (layer < 2 ? 24 : STEPS); j++) begin
-        for (int p = 0; p < 24; p++)
-          for (int s = 0; s < 3; s++)
-            used[p][s] = 0;
-        for (int k = 0; k < 48; k++)
-          used[field_offset(masks[k % 24][(j + 24 * (k / 24)) % STEPS], layer)]
-              [field_slope(masks[k % 24][(j + 24 * (k / 24)) % STEPS], layer)] = 1;
-        for (int first = 1; first <= 3; first++) begin
-          bits = '0;
-          for (int k = 0; k < 24 * ((CELLS - first) / 3 + 1); k++) begin
-            mask = masks[k % 24][j];
-            for (int other = 0; other < 4; other++)
-              if (other != layer)
-                set_layer_pixel(bits, first + 3 * (k / 24), other, field_offset(mask, other),
-                                field_slope(mask, other));
-            slope = field_slope(mask, layer);
-            for (int b = 0; b < 5; b++) begin
-              position = field_offset(mask, layer) ^ (1 << b);
-              skip = (layer < 3) ? position >= 24 : (position < 4 || position > 19);
-              if (!skip && !used[position][slope])
-                set_layer_pixel(bits, first + 3 * (k / 24), layer, position, slope);
-            end
+    for (int n = 0; n < 4 * STEPS; n++) begin
+      int layer;
+      int j;
+      layer = n / STEPS;
+      j = n % STEPS;
+      if (layer < 2 && j >= 24)
+        continue;
+      for (int p = 0; p < 24; p++)
+        for (int s = 0; s < 3; s++)
+          used[p][s] = 0;
+      for (int k = 0; k < 48; k++)
+        used[field_offset(masks[k % 24][(j + 24 * (k / 24)) % STEPS], layer)]
+            [field_slope(masks[k % 24][(j + 24 * (k / 24)) % STEPS], layer)] = 1;
+      for (int first = 1; first <= 3; first++) begin
+        bits = '0;
+        for (int k = 0; k < 24 * ((CELLS - first) / 3 + 1); k++) begin
+          mask = masks[k % 24][j];
+          for (int other = 0; other < 4; other++)
+            if (other != layer)
+              set_layer_pixel(bits, first + 3 * (k / 24), other, field_offset(mask, other),
+                              field_slope(mask, other));
+          slope = field_slope(mask, layer);
+          for (int b = 0; b < 5; b++) begin
+            position = field_offset(mask, layer) ^ (1 << b);
+            skip = (layer < 3) ? position >= 24 : (position < 4 || position > 19);
+            if (!skip && !used[position][slope])
+              set_layer_pixel(bits, first + 3 * (k / 24), layer, position, slope);
           end
-          event_bits[index] = bits;
-          halo_line[index] = 50'h0;
-          index++;
         end
+        group = j / GROUP_STEPS;
+        index = group_event_start[group] + filled[group];
+        filled[group]++;
+        event_bits[index] = bits;
+        halo_line[index] = 50'h0;
+        near_miss_first[index] = first;
       end
+    end
+  endfunction
+
+  // expected tracks of one group from the dictionary now loaded, and the cells with a track
+  function automatic int expect_select_group(input int group);
+    int found;
+    found = 0;
+    for (int e = group_event_start[group]; e < group_event_start[group + 1]; e++) begin
+      expected[e] = expected_line(event_bits[e]);
+      for (int c = 0; c < CELLS; c++)
+        found += expected[e][24 * c + 23];
+      if (near_miss_first[e] == 0 && expected[e][TRACK_BITS-1:0] !== target_tracks[e])
+        for (int c = 1; c <= CELLS; c++)
+          if (expected[e][24 * (c - 1) +: 24] !== target_tracks[e][24 * (c - 1) +: 24])
+            fail($sformatf("bench: select target of event %0d is not the track of cell %0d", e, c));
+      for (int c = near_miss_first[e]; c > 0 && c <= CELLS; c += 3)
+        if (unresolved_track(event_bits[e], c) !== 24'h0)
+          fail($sformatf("bench: near miss %0d matches in cell %0d", e, c));
+    end
+    return found;
   endfunction
 
   bit drained = 0;
@@ -2022,37 +2086,34 @@ module fornax_lnk_tb;
       audit({name, " end"});
     endtask
 
-    // select sweep: every lane of every cell decides a track
+    // select sweep: every lane of every cell decides a track, one group of steps at a time
     static task automatic run_selects();
       int first;
       int found;
       start_run();
       case_name = "select sweep";
-      make_select_case(24 * STEPS);
-      load_dictionary(0, "select dictionary");
-      found = 0;
-      for (int e = 0; e < event_count; e++) begin
-        expected[e] = expected_line(event_bits[e]);
-        for (int c = 0; c < CELLS; c++)
-          found += expected[e][24 * c + 23];
-        if (e >= 24 * STEPS)
-          for (int c = (e - 24 * STEPS) % 3 + 1; c <= CELLS; c += 3)
-            if (unresolved_track(event_bits[e], c) !== 24'h0)
-              fail($sformatf("bench: near miss %0d matches in cell %0d", e - 24 * STEPS, c));
-      end
-      info($sformatf("select sweep: %0d events, %0d of %0d cells with a track", event_count, found, CELLS * event_count));
+      make_select_case();
       halo_style = LOCKSTEP;
-      set_run(1, "select sweep");
       first = sequence_count;
-      for (int e = 0; e < event_count; e++) begin
-        while (source_pending() > SOURCE_DEPTH - 3)
-          @(posedge clk_core);
-        push_event(e);
+      found = 0;
+      for (int g = 0; g < STEP_GROUPS; g++) begin
+        clear_dictionary("select dictionary");
+        for (int l = group_line_start[g]; l < group_line_start[g + 1]; l++)
+          write_word(int'(dict_line[l][75:64]), dict_line[l][63:0], 0, 0, "select dictionary");
+        found += expect_select_group(g);
+        set_run(1, "select sweep");
+        for (int e = group_event_start[g]; e < group_event_start[g + 1]; e++) begin
+          while (source_pending() > SOURCE_DEPTH - 3)
+            @(posedge clk_core);
+          push_event(e);
+        end
+        wait_drained("select sweep", EVENT_PERIOD * (group_event_start[g + 1] - group_event_start[g]) + 10000);
+        set_run(0, "select sweep stop");
       end
-      wait_drained("select sweep", EVENT_PERIOD * event_count + 10000);
+      info($sformatf("select sweep: %0d words, %0d events, %0d of %0d cells with a track", line_count,
+                     event_count, found, CELLS * event_count));
       if (sequence_count - first != event_count)
         fail($sformatf("select sweep: %0d events taken, %0d offered", sequence_count - first, event_count));
-      set_run(0, "select sweep stop");
       check_quiet_status("select sweep end");
       audit("select sweep end");
     endtask
