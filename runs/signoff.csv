@@ -16,6 +16,23 @@ fornax_lnk,setup_slack_ns,0.095709
 fornax_lnk,synth_cells,55595
 fornax_lnk,timed_endpoints,59706
 fornax_lnk,wire_length_um,544497
+fornax_lnk8,bench_cycles_per_event,256
+fornax_lnk8,bench_latency_cycles,273
+fornax_lnk8,bench_sustained_end_ns,199792
+fornax_lnk8,bench_sustained_start_ns,187510
+fornax_lnk8,cell_area_um2,13125
+fornax_lnk8,core_area_um2,40183.8
+fornax_lnk8,die_area_um2,41072.3
+fornax_lnk8,excepted_endpoints,970
+fornax_lnk8,exceptions,13
+fornax_lnk8,hold_slack_ns,0.011215
+fornax_lnk8,max_delays_ns,10.98
+fornax_lnk8,period_ns,0.98
+fornax_lnk8,power_mw,25.3227
+fornax_lnk8,setup_slack_ns,0.073934
+fornax_lnk8,synth_cells,71851
+fornax_lnk8,timed_endpoints,75819
+fornax_lnk8,wire_length_um,727072
 fornax_lnk_b,bench_cycles_per_event,256
 fornax_lnk_b,bench_latency_cycles,272
 fornax_lnk_b,bench_sustained_end_ns,199792
