@@ -223,12 +223,15 @@ derivative's.
        count in every bench. The model writes an eight-cell case set, the
        derivative has its own design description, and the plan gives the
        expected eight-cell figures.
-     - The derivative's bench (commit 4c3d338): 12 of 12 runs pass, with
-       ``fornax_lnk8`` as the design under test. ``workload`` prints 273
-       cycles at ``HALO_WINDOW`` 1 and 256 cycles per event, and ``halo``
-       272 to 275 at windows 0 to 3. Coverage 100% of lines and 99.22% of
-       branches, mutants 28 of 30 and 17 of 20 in control logic. The five
-       survivors (0, 11, 91, 98 and 109) have no test yet that catches them.
+     - The derivative's bench in its whole sign-off (commit 36f3d01): 12
+       of 12 runs pass, with ``fornax_lnk8`` as the design under test.
+       ``workload`` prints 273 cycles at ``HALO_WINDOW`` 1 and 256 cycles
+       per event, and ``halo`` 272 to 275 at windows 0 to 3. Coverage 100%
+       of lines and 99.22% of branches, mutants 29 of 30 and 18 of 20 in
+       control logic. Two survivors of a first run got better tests, a
+       select sweep whose every target reaches ``trk_data`` and ties at
+       address 254 across the banks. The survivors left cannot change an
+       output or need 2^31 events (runs, derivative sign-off).
    * - D8-2
      - The sign-off settings common to both blocks allow
        ``pix_data[167..255]`` unread, but at eight cells pins up to 213

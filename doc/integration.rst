@@ -576,9 +576,9 @@ base's, and the sections above apply to it, except that ``trk_data`` has
 192 bits, cell 8 is the east edge cell, and the layout figures are those
 below. Our cell 0 is then the west slice's cell 8, and our cell 9 is the
 east slice's cell 1. The figures below come from the routed layout of
-commit ee326b8 and its sign-off, whose whole run passed every check except
-the record check (runs, derivative sign-off). The derivative is
-therefore not yet signed off.
+commit ee326b8, which ``make signoff`` rebuilt unchanged on a clean clone
+of commit 36f3d01 and signed off with SIGNOFF PASS (runs, derivative
+sign-off).
 
 One kind of slice per chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

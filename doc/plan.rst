@@ -1042,7 +1042,8 @@ otherwise.
      - 3% per rail (21 mV at 0.7 V)
      - 0.743% (5.20 mV, VDD) in sign-off (estimate)
 
-The whole sign-off of this build passed every check except the record
-check, which finds no recorded figures of the derivative yet, so the
-derivative is not signed off until a run with ``--record`` has written
-them.
+``make signoff`` on a clean clone of commit 36f3d01 rebuilt the same
+layout and ended the derivative's whole sign-off with SIGNOFF PASS, the
+record written, its faults caught and the own checks passing, with
+mutants caught 29 of 30 and 18 of 20 (runs, derivative sign-off). The
+derivative is signed off.

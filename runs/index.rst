@@ -195,6 +195,18 @@ One row per run that decided something. Timing is at the slow corner and
      - 0
      - 13,125
 
+   * - `Both blocks, make signoff <lnk8_signoff.rst>`_, clean clone
+     - 36f3d01
+     - GDS, whole sign-off of all three with --record: SIGNOFF PASS for
+       ``fornax_lnk`` and ``fornax_lnk8``, OPEN for ``fornax_lnk_b`` on
+       frozen and goals, in 73 minutes
+     - base +95.7, derivative +73.9 (980 ps, sign-off)
+     - 0
+     - base +14.4, derivative +11.2 (FF, sign-off)
+     - 0
+     - 0
+     - base 10,006, derivative 13,125
+
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision. It is written by ``signoff run --record`` and is not edited
 by hand.

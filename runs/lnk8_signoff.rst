@@ -2,10 +2,38 @@ Eight-cell derivative: sign-off
 ===============================
 
 The derivative is signed off as ``fornax_lnk8`` (signoff 1.6d), with the
-base's targets in a limits file of its own, on the
-build of commit ee326b8 (derivative layout record) and with the bench of
-commit 4c3d338. We ran the command four times on that build, the last one
-whole:
+base's targets in a limits file of its own. The run that signs it off is
+``make signoff`` on a clean clone of commit 36f3d01 with an empty build
+folder and an empty home directory. It rebuilt both blocks side by side,
+ran the project's own checks, and then the sign-off of the base, stepping
+B and the derivative, one after the other, each with ``--record``. It took
+73 minutes 16 seconds on this machine's 15 cores and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS fornax_lnk: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF OPEN fornax_lnk_b (not signed off): 27 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fornax_lnk8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The derivative's run passed every check, the gate-level simulation (24 of
+24), the power check and its three faults included:
+
+.. code-block:: text
+
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 87 s
+   SIGNOFF PASS fornax_lnk8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The faults are the base's reset and SLVT faults on the derivative's build
+and ``base_outline``, its netlist placed in the base's outline, which the
+floorplan check must fail. The record check is not applicable in a run
+that writes the record, and the run added the derivative's rows to
+``runs/signoff.csv``. The base's rows came out unchanged, so the base's
+figures of release 1.0 were rebuilt exactly. The summary lines of the
+derivative's run are kept in ``runs/signoff_full8.txt``.
+
+Before that, we ran the command four times on the build of commit ee326b8
+in the working folder, as the layout took shape:
 
 .. list-table::
    :header-rows: 1
@@ -22,33 +50,16 @@ whole:
        and record
      - 20 passed, antenna and levels not applicable, in 21 minutes
        44 seconds
-   * - bench
+   * - bench, commit 4c3d338
      - lock, design, bench, coverage, mutants
-     - 5 passed
-   * - whole run
+     - 5 passed, mutants 28 of 30 and 17 of 20
+   * - whole run, bench of commit 4c3d338, without ``--record``
      - every check, and the three faults that each whole run plants
-     - 29 passed, record failed, in 25 minutes 20 seconds
+     - 29 passed, record failed because ``runs/signoff.csv`` held no row
+       of the derivative, in 25 minutes 20 seconds
 
-The whole run ends:
-
-.. code-block:: text
-
-   PASS  faults       3 of 3 items passed, 90 s
-           pass unreset_run: the command exited with 2 and printed 'RESET FAIL'
-           pass slvt_everywhere: the command exited with 2 and printed 'slvt_share: FAIL'
-           pass base_outline: the command exited with 2 and printed 'check_floorplan: FAIL'
-   ERROR record       0 of 1 items passed, 0 s
-           error run: runs/signoff.csv has no row for fornax_lnk8: run once with --record, and commit it
-   SIGNOFF FAIL fornax_lnk8 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
-
-Every check of the design passed, the gate-level simulation (24 of 24) and
-the power check included, and each of the three faults was caught. The one
-failure is the record check, because none of the runs had ``--record``, so
-``runs/signoff.csv`` holds no row of the derivative to compare with. The fix
-is a run with ``--record`` on this build and a commit of the rows that it
-writes, which is the next work. Until then the derivative is not signed
-off. The summary lines of the whole run are kept in
-``runs/signoff_full8.txt``.
+The layout of the clean clone equals that of the working build, so the
+figures below are the same in both.
 
 Figures
 -------
@@ -114,36 +125,61 @@ derivative's 153 supply points.
 Bench
 -----
 
-The bench run of commit 4c3d338 simulated ``fornax_lnk8`` with the
-eight-cell cases:
+The bench of the clean run simulated ``fornax_lnk8`` with the eight-cell
+cases:
 
 .. code-block:: text
 
-   pass dut: fornax_lnk8 must stand once, as dut; found: fornax_lnk_tb.dut
-   199791.620 ns: workload: first event 273 cycles, later events 273 cycles
-   pass lines: 100 % (at least 90), 595 of 595 covered
-   pass branches: 99.222 % (at least 90), 255 of 257 covered; not rtl/loader.v:236 (else), rtl/loader.v:243 (else)
-   pass all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
-   pass control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   note: survivor 11 (all): rtl/wide_counter.v:14: u_slice.u_registers.g_counter[3].u_counter.count[31] stuck at 0
+   note: survivor 91 (control): rtl/resolver.v:233: u_slice.u_resolver.latency_running_b stuck at 1
+   note: survivor 98 (control): rtl/resolver.v:222: '~(finish & ~event_tag)' stuck at 1
 
-All twelve runs passed, with 256 cycles per event, and the halo run gave
-272, 273, 274 and 275 cycles at windows 0 to 3. The mutants pass their
-bars (26 of 30 and 14 of 20), but five survive, and no test catches them
-yet (lines shortened):
+All twelve runs passed, with 273 cycles of latency at ``HALO_WINDOW`` 1 and
+256 cycles per event, and the halo run gave 272, 273, 274 and 275 cycles
+at windows 0 to 3. Coverage reached 100% of lines and 99.22% of branches,
+the two misses being the ``else`` arms at ``rtl/loader.v`` lines 236 and
+243, as in the base. The mutant check caught 29 of 30 (one more proved
+equivalent) and 18 of 20 in control logic, against bars of 26 and 14.
 
-.. code-block:: text
+The first bench of the derivative (commit 4c3d338) caught 28 of 30 and 17
+of 20, and two of its survivors showed gaps in the tests:
 
-   survivor 0 (all): rtl/mask_select.v:51: u_slice.u_matcher[4].u_cell.u_east.g_lane[4].u_select.sl1_select[2] stuck at 0
-   survivor 11 (all): rtl/wide_counter.v:14: u_slice.u_registers.g_counter[3].u_counter.count[31] stuck at 0
-   survivor 91 (control): rtl/resolver.v:233: u_slice.u_resolver.latency_running_b stuck at 1
-   survivor 98 (control): rtl/resolver.v:222: '~(finish & ~event_tag)' stuck at 1
-   survivor 109 (control): rtl/lane_group.v:189: u_slice.u_matcher[3].u_cell.u_east.fold_last inverted
+* Mutant 0, ``sl1_select[2]`` of one lane of cell 4 stuck at 0. The select
+  sweep planted that lane and offset, but a stronger mask formed from the
+  pixels planted for other cells, and the clone rule then dropped the
+  track. The sweep now loads its dictionary in six groups of eight steps and
+  runs each group alone, so every target is the only match in its cell and
+  reaches ``trk_data``, and the run checks every target. With one group (the
+  old layout) the new check fails with 2,351 errors.
+* Mutant 109, ``fold_last`` of cell 3's east group inverted. It shows only
+  when one bank's best mask sits at address 254 and the other bank holds an
+  equal bin at a lower address. The tie case gained two such groups, one for
+  each bank.
+
+Both tests are shared with the base (commit f212713). With them the first
+run's mutant 0 fails ``selects`` and mutant 109 fails ``tracks``, and both
+pass without their mutant. The base still catches 27 of 30 and 20 of 20.
+The three survivors left cannot be caught by a short test:
+
+* 91 and 98 let a latency counter run on after its event's tracks have
+  left. The counters feed only ``LATENCY_LAST`` and ``LATENCY_MAX``, which
+  take the count when the tracks leave, and each counter is loaded again
+  when the next event of its buffer takes its last beat, at least 512
+  cycles later. A counter that runs on is never read before it is loaded,
+  so no output changes. The prover did not finish within its time limit.
+* 11 holds bit 31 of the ``HALO_W_MISSING`` counter at 0. The counters are
+  read-only and cleared only by a core reset, and this one moves at most
+  once per event, so the bit needs 2^31 events.
 
 Own checks
 ----------
 
 Our scripts ran on the routed derivative (``make BLOCK=fornax_lnk8
-check-skew check-slvt reset-sim scan-sim idle-power``):
+check-skew check-slvt reset-sim scan-sim idle-power``), in the working
+build and again in the clean run, with the same lines:
 
 .. code-block:: text
 
