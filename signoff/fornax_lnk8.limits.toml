@@ -1,5 +1,5 @@
 # Fornax-LNK eight-cell derivative: the targets from the specification at 1.02 GHz, for the
-# slice of eight phi cells (192-bit track output). The die outline joins at its first synthesis.
+# slice of eight phi cells (192-bit track output).
 kind = "block"
 kit = "asap7"
 
@@ -88,3 +88,8 @@ max = 256
 [[goal]]
 figure = "bench_latency_cycles"
 max = 280
+
+# Die outline from the first synthesis: 47% utilization, 3:2 (247.752 x 165.780 um)
+[[goal]]
+figure = "die_area_um2"
+max = 41073
