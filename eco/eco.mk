@@ -1,7 +1,8 @@
 # Stepping B: timing rounds on the routed base database at 943 ps, then the final report, the
-# GDS and the views of the new database. The base's RTL and scripts stay as they are.
+# GDS and the views of the new database. The base's RTL and scripts stay as they are. Each block
+# has its own stepping B folder: build/flow_b for the base and build/flow8_b for the derivative.
 
-ECO_DIR := $(BUILD)/flow_b
+ECO_DIR := $(BUILD)/flow$(BLOCK_SUFFIX)_b
 ECO_RESULTS := $(ECO_DIR)/results/asap7/$(DESIGN_NAME)/base
 ECO_REPORTS := $(ECO_DIR)/reports
 ECO_PERIOD_PS := 943
@@ -14,7 +15,8 @@ ECO_HOLD_MARGIN_PS ?= 10
 
 ECO_ENV = $(FLOW_FILES_ENV) CLK_CORE_PERIOD_PS=$(ECO_PERIOD_PS) BASE_RESULTS=$(abspath $(FLOW_RESULTS)) \
 	ECO_RESULTS=$(abspath $(ECO_RESULTS)) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
-	ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_LIMIT_PCT=3
+	ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_LIMIT_PCT=3 ECO_DONT_USE="$(FLOW_DONT_USE)" \
+	ECO_HOLD_CELL=BUFx2_ASAP7_75t_R
 ECO_STOCK_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(abspath $(ECO_DIR)) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" $(PNR_MAKE_VARS)
@@ -47,10 +49,15 @@ eco-report:
 	$(call stage_timing,6_final,extracted)
 	$(call stage_def,6_final,$(FLOW_DIR)/final.def)
 
-# Hand-off views, skew and SLVT share of the stepping B database
+# Hand-off views, skew and SLVT share of the stepping B database. The base's stepping B views keep
+# the names of release 1.0 (fornax_lnk.*, in their own folder); the derivative's are named
+# fornax_lnk8_b.*, so that they can't be taken for either revision A view.
+ECO_VIEW_NAME := $(if $(BLOCK_SUFFIX),$(DESIGN_NAME)_b,$(DESIGN_NAME))
+
 .PHONY: eco-views eco-checks
 eco-views: $(ECO_DIR)/final.def
-	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) VIEW_PERIOD_PS=$(ECO_PERIOD_PS) -o $(ECO_DIR)/final.def views
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) VIEW_PERIOD_PS=$(ECO_PERIOD_PS) \
+		VIEW_FILE_NAME=$(ECO_VIEW_NAME) -o $(ECO_DIR)/final.def views
 
 eco-checks: $(ECO_DIR)/final.def
 	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) -o $(ECO_DIR)/final.def check-skew check-slvt

@@ -61,6 +61,10 @@ if {!$setup_short && !$hold_short} {
     exit 0
 }
 
+# The flow's list of barred cells holds in every round too. Without it, the resizer swapped the
+# flow's hold buffers for the platform's barred delay cells (HB*xp67).
+set_dont_use [get_lib_cells $::env(ECO_DONT_USE)]
+
 # Repairs stay off the clock tree, whose cells are frozen
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} {
@@ -76,9 +80,32 @@ global_route -start_incremental
 if {$setup_short} {
     repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal -max_buffer_percent 1
 }
+
+# Hold is mended one endpoint at a time, with a delay buffer at the short pin until it keeps the
+# margin. The resizer's own hold repair, given one endpoint 0.1 ps short on the derivative,
+# inserted 961 buffers and resized 457 cells across the block.
 if {$hold_short} {
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
+    set index 0
+    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max $hold_margin] {
+        set pin [get_property $path endpoint]
+        set pin_name [get_full_name $pin]
+        set slack [get_property $path slack]
+        puts [format "eco: hold at %s is %.1f ps" $pin_name $slack]
+        for {set count 0} {$slack < $hold_margin} {incr count} {
+            if {$count == 4} {
+                utl::error FLW 982 [format "eco: %s keeps only %.1f ps of hold after 4 buffers" $pin_name $slack]
+            }
+            insert_buffer -load_pins [list $pin_name] -buffer_cell $::env(ECO_HOLD_CELL) \
+                -buffer_name eco_hold_buffer_$index -net_name eco_hold_net_$index
+            incr index
+            set slack [get_property [find_timing_paths -path_delay min -corner fast -to $pin] slack]
+            puts [format "eco: hold at %s is %.1f ps with %d buffers" $pin_name $slack [expr {$count + 1}]]
+        }
+    }
 }
+
+slack_line [format "round 1 at %.0f ps, after the repairs and before routing" $period]
 
 # Only new and resized cells may move
 proc base_master_kept {inst} {

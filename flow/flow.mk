@@ -130,27 +130,29 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/route.def $(FINAL_SCRIPTS)
 
 # Hand-off views of the final layout at its revision's period (VIEW_PERIOD_PS, empty for the
 # base's 980 ps): netlist, parasitics, GDS, constraints of each mode, abstract LEF and a timing
-# model of each corner
+# model of each corner. The files and the timing library are named VIEW_FILE_NAME (the block's
+# name unless a revision gives its own); the cell keeps the block's name.
 VIEWS_DIR := $(FLOW_DIR)/views
 VIEW_PERIOD_PS ?=
-VIEW_ENV = $(FLOW_FILES_ENV) CLK_CORE_PERIOD_PS=$(VIEW_PERIOD_PS) VIEW_NAME=$(DESIGN_NAME)
+VIEW_FILE_NAME ?= $(DESIGN_NAME)
+VIEW_ENV = $(FLOW_FILES_ENV) CLK_CORE_PERIOD_PS=$(VIEW_PERIOD_PS) VIEW_NAME=$(VIEW_FILE_NAME)
 VIEW_LIBS_slow = $(SYNTH_LIBS)
 VIEW_LIBS_typical = $(TYPICAL_TIMING_LIBS)
 VIEW_LIBS_fast = $(FAST_TIMING_LIBS)
 
-views: $(VIEWS_DIR)/$(DESIGN_NAME).lef
+views: $(VIEWS_DIR)/$(VIEW_FILE_NAME).lef
 
-$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(FLOW_DIR)/final.def flow/write_views.tcl constraints/func.sdc constraints/shift.sdc
+$(VIEWS_DIR)/$(VIEW_FILE_NAME).lef: $(FLOW_DIR)/final.def flow/write_views.tcl constraints/func.sdc constraints/shift.sdc
 	mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN_NAME).v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN_NAME).spef
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/$(VIEW_FILE_NAME).v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/$(VIEW_FILE_NAME).spef
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/$(VIEW_FILE_NAME).gds
 	sed '/^set_driving_cell/d' constraints/func.sdc > $(VIEWS_DIR)/func_without_drivers.sdc
 	$(foreach corner,slow typical fast,$(VIEW_ENV) VIEW=liberty VIEW_LIBS="$(VIEW_LIBS_$(corner))" \
-		VIEW_SDC=$(abspath $(VIEWS_DIR))/func_without_drivers.sdc VIEW_OUT=$(abspath $(VIEWS_DIR))/$(DESIGN_NAME)_$(corner).lib \
+		VIEW_SDC=$(abspath $(VIEWS_DIR))/func_without_drivers.sdc VIEW_OUT=$(abspath $(VIEWS_DIR))/$(VIEW_FILE_NAME)_$(corner).lib \
 		$(call pnr_script,flow/write_views.tcl,$(VIEWS_DIR)/liberty_$(corner).log) &&) true
 	$(foreach mode,func shift,$(VIEW_ENV) VIEW=sdc VIEW_LIBS="$(SYNTH_LIBS)" VIEW_SDC=$(CURDIR)/constraints/$(mode).sdc \
-		VIEW_OUT=$(abspath $(VIEWS_DIR))/$(DESIGN_NAME)_$(mode).sdc \
+		VIEW_OUT=$(abspath $(VIEWS_DIR))/$(VIEW_FILE_NAME)_$(mode).sdc \
 		$(call pnr_script,flow/write_views.tcl,$(VIEWS_DIR)/sdc_$(mode).log) &&) true
 	$(VIEW_ENV) VIEW=lef VIEW_LIBS="$(SYNTH_LIBS)" VIEW_OUT=$(abspath $@).tmp \
 		$(call pnr_script,flow/write_views.tcl,$(VIEWS_DIR)/lef.log)
