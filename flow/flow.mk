@@ -10,8 +10,13 @@ FLOW_CONFIG := $(CURDIR)/$(shell $(PYTHON) -c 'import json; print(json.load(open
 SYNTH_NETLIST := $(FLOW_DIR)/synth/$(DESIGN_NAME).v
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
-# The period that every stage aims at, as the layout settings give it
-FLOW_PERIOD_PS := $(shell sed -n 's/^export CLK_CORE_PERIOD_PS = //p' flow/config.mk)
+# The period that every stage aims at, as the block's layout settings give it. Make reads them
+# with their includes, as the stock flow does, so that a block's own setting wins.
+FLOW_PERIOD_PS := $(shell printf 'include $$(DESIGN_CONFIG)\n$$(info $$(CLK_CORE_PERIOD_PS))\nnone:\n\t@:\n' | \
+	MAKEFLAGS= $(MAKE) --no-print-directory -s -f - DESIGN_CONFIG=$(FLOW_CONFIG) none)
+ifeq ($(strip $(FLOW_PERIOD_PS)),)
+$(error no CLK_CORE_PERIOD_PS in $(FLOW_CONFIG) or the files that it includes)
+endif
 
 # Kept out of every stage: the platform's own list, and DFFHQx4, which has no scan twin
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
