@@ -298,7 +298,7 @@ switch $part {
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
             if {[$master isSequential] && ![string match ICG* [$master getName]]} {
-                dict incr registers [unit_of [plain [$inst getName]]]
+                dict incr registers [unit_of [plain [$inst getName]]/CLK]
             }
         }
         set facts [open $out_dir/facts.tsv w]
