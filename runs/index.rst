@@ -207,6 +207,17 @@ One row per run that decided something. Timing is at the slow corner and
      - 0
      - base 10,006, derivative 13,125
 
+   * - `Hold buffers, count and restitched chains <hold_buffers.rst>`_,
+       derivative trial A, not released
+     - 64b8bd3 on the RTL of ee326b8
+     - GDS, flow's timing only, no sign-off
+     - +72.0 (global route), +60.6 (routed, 943 ps)
+     - 0
+     - +19.4 (FF, flow report), 1,973 hold buffers against 10,264
+     - 0
+     - 0 (router)
+     - design area 21,040 (flow report), against 21,702
+
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision. It is written by ``signoff run --record`` and is not edited
 by hand.

@@ -58,8 +58,8 @@ proc read_fast_libraries {} {
     }
 }
 
-# Constraints with the tree in place. The repairs leave scan_en free, so the pre-repair timing
-# does too; the routed timing keeps it at 0 as sign-off's functional mode does.
+# Constraints with the tree in place. The repairs leave scan_en free, and so does the timing
+# before repair. The routed timing holds it at 0, as sign-off's functional mode does.
 proc read_constraints {scan_enable_free} {
     set ::clock_tree_built 1
     read_sdc [need $::env(SDC_FILE)]
