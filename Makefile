@@ -26,6 +26,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 -include scripts/checks.mk
+include scripts/hold_buffers.mk
 include eco/eco.mk
 
 # Reference model and generated cases

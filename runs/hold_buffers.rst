@@ -22,7 +22,7 @@ Runs
      - Commit
    * - Base
      - ``build/flow``, the release 1.0 layout (its ``6_final.odb`` is the same
-       file as that of the clean clone of 36f3d01 and of ``build/flow_h2``)
+       file as that of the clean clone of 36f3d01)
      - release 1.0 (f9b2046)
    * - Derivative
      - ``build/flow8``
@@ -33,11 +33,10 @@ Runs
    * - Trial A, chains stitched again after the tree
      - the derivative's ``3_place.odb`` of ee326b8, through the tree, global
        route, detailed route and the final stage in a build folder of its own
-     - branch ``hold-buffers-trial``, 64b8bd3 (the flow of 3115304 with the
-       trial's change)
+     - the flow of 3115304 with ``runs/hold_buffers_trial.patch`` applied
    * - Trial B, as A with an 18 ps margin at global route
      - trial A's ``4_cts.odb``, from global route on
-     - 64b8bd3, ``ROUTE_HOLD_SLACK_MARGIN=18`` on the command line
+     - as trial A, ``ROUTE_HOLD_SLACK_MARGIN=18`` on the command line
    * - Trial C, released flow with an 18 ps margin at global route
      - ``4_cts.odb`` of a rebuild of ee326b8 (bit for bit the released one at
        global route), from global route on
@@ -46,7 +45,8 @@ Runs
 
 No trial changed a released setting or script. Trial A's only change is
 ``flow/scan_reorder.tcl``, sourced from ``flow/cts_finish.tcl`` ahead of the
-repair, on the branch ``hold-buffers-trial``.
+repair. It is kept as ``runs/hold_buffers_trial.patch`` (``git apply``
+reproduces the trial's flow) and is not part of the released flow.
 
 How the buffers were counted
 ----------------------------

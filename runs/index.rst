@@ -209,7 +209,7 @@ One row per run that decided something. Timing is at the slow corner and
 
    * - `Hold buffers, count and restitched chains <hold_buffers.rst>`_,
        derivative trial A, not released
-     - 64b8bd3 on the RTL of ee326b8
+     - 3115304 with the trial patch, RTL of ee326b8
      - GDS, flow's timing only, no sign-off
      - +72.0 (global route), +60.6 (routed, 943 ps)
      - 0
