@@ -33,6 +33,24 @@ fornax_lnk8,setup_slack_ns,0.073934
 fornax_lnk8,synth_cells,71851
 fornax_lnk8,timed_endpoints,75819
 fornax_lnk8,wire_length_um,727072
+fornax_lnk8_b,bench_cycles_per_event,256
+fornax_lnk8_b,bench_latency_cycles,273
+fornax_lnk8_b,bench_sustained_end_ns,199792
+fornax_lnk8_b,bench_sustained_start_ns,187510
+fornax_lnk8_b,cell_area_um2,13125.1
+fornax_lnk8_b,core_area_um2,40183.8
+fornax_lnk8_b,die_area_um2,41072.3
+fornax_lnk8_b,eco_instances_pct,0.00109949
+fornax_lnk8_b,excepted_endpoints,970
+fornax_lnk8_b,exceptions,13
+fornax_lnk8_b,hold_slack_ns,0.01374
+fornax_lnk8_b,max_delays_ns,10.943
+fornax_lnk8_b,period_ns,0.943
+fornax_lnk8_b,power_mw,25.4319
+fornax_lnk8_b,setup_slack_ns,0.055433
+fornax_lnk8_b,synth_cells,71851
+fornax_lnk8_b,timed_endpoints,75819
+fornax_lnk8_b,wire_length_um,727072
 fornax_lnk_b,bench_cycles_per_event,256
 fornax_lnk_b,bench_latency_cycles,272
 fornax_lnk_b,bench_sustained_end_ns,199792
