@@ -262,9 +262,9 @@ derivative's.
      - The floorplan check passes on the derivative's placement (51.3%) and
        fails on the derivative placed in the base's outline (58.9%). That
        placement is the fault ``base_outline`` of the derivative's sign-off,
-       which its whole run caught. The sign-off reports ``die_area_um2`` as
-       41,072 um2, but the derivative's limits do not yet hold it as a
-       goal.
+       which its whole run caught. The derivative's limits now hold its die
+       area as a goal of at most 41,073 um2, and the clean build of
+       b753cda met it with 41,072 um2 in both revisions.
    * - D8-4
      - Four bases and three derivatives (4 x 6 + 3 x 8 = 48) put a six-cell
        slice beside an eight-cell one. Their halo strobes leave one cycle

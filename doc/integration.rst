@@ -576,9 +576,10 @@ base's, and the sections above apply to it, except that ``trk_data`` has
 192 bits, cell 8 is the east edge cell, and the layout figures are those
 below. Our cell 0 is then the west slice's cell 8, and our cell 9 is the
 east slice's cell 1. The figures below come from the routed layout of
-commit ee326b8, which ``make signoff`` rebuilt unchanged on a clean clone
-of commit 36f3d01 and signed off with SIGNOFF PASS (runs, derivative
-sign-off).
+commit ee326b8, which ``make signoff`` rebuilt unchanged on clean clones
+of commits 36f3d01 and b753cda. The derivative is released in both
+revisions: revision A at 980 ps and stepping B (``fornax_lnk8_b``) at
+943 ps, each signed off with SIGNOFF PASS (runs, release 1.1).
 
 One kind of slice per chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -633,8 +634,43 @@ base's:
    * - Constraints, shift mode
      - ``build/flow8/views/fornax_lnk8_shift.sdc``
 
+``make BLOCK=fornax_lnk8 eco-views`` builds the derivative's stepping B
+database if it is missing and writes the same views of it into
+``build/flow8_b/views``, at 943 ps. Its files are named ``fornax_lnk8_b``,
+so that they cannot be taken for revision A's, while the cell inside them
+keeps the name ``fornax_lnk8``. A chip top reads one revision or the other,
+never both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Derivative, stepping B (``make BLOCK=fornax_lnk8 eco-views``)
+   * - Gate-level netlist
+     - ``build/flow8_b/views/fornax_lnk8_b.v``
+   * - Parasitics
+     - ``build/flow8_b/views/fornax_lnk8_b.spef``
+   * - GDS
+     - ``build/flow8_b/views/fornax_lnk8_b.gds``
+   * - Abstract LEF
+     - ``build/flow8_b/views/fornax_lnk8_b.lef``
+   * - Timing model, SS (0.63 V, 100 C)
+     - ``build/flow8_b/views/fornax_lnk8_b_slow.lib``
+   * - Timing model, TT (0.70 V, 25 C)
+     - ``build/flow8_b/views/fornax_lnk8_b_typical.lib``
+   * - Timing model, FF (0.77 V, 0 C)
+     - ``build/flow8_b/views/fornax_lnk8_b_fast.lib``
+   * - Constraints, functional mode
+     - ``build/flow8_b/views/fornax_lnk8_b_func.sdc``
+   * - Constraints, shift mode
+     - ``build/flow8_b/views/fornax_lnk8_b_shift.sdc``
+
+Stepping B differs from revision A by one buffer, ``eco_hold_buffer_022470``,
+at the scan input of ``u_resolver.trk_data[56]``. Its outline, pins,
+clock trees and supply grid are revision A's.
+
 What Hand-off views and SRAM estimates say of the base's views holds for
-these. The GDS refers to ``fakeram_256x64`` without defining it, and the
+both revisions. The GDS refers to ``fakeram_256x64`` without defining it, and the
 three timing models were written with the SRAM's typical-only timing, so
 the internal timing that they take as met, the SRAM paths included, is an
 estimate.
@@ -782,6 +818,16 @@ The 10 ps allowance for a chip top is therefore kept, with 1.2 ps to spare
 against the base's 4.4 ps. Note that the flow's timing of the same
 layout read 9.9 ps at the fast corner, so the margin is small and should
 be checked again in the chip's flat timing.
+
+Stepping B has the same trees, since its timing round changed no clock net,
+and its sign-off at 943 ps gives the same mean arrivals as the table above.
+Its round put a buffer at the worst endpoint, so every hold check inside
+stepping B closes with at least 13.7 ps beyond the hold uncertainty at the
+fast corner, 25.2 ps at the typical corner and 35.2 ps at the slow corner,
+in both modes. The worst path is then the scan hop from the east bank's
+``group_masks[136]`` to ``u_matcher[8].u_cell.u_west.u_compare.winner[20]``,
+and the allowance for a chip top is kept with 3.7 ps to spare. The port
+budgets of stepping B are those of Port budgets at 943 ps.
 
 Derivative scan
 ~~~~~~~~~~~~~~~

@@ -218,6 +218,47 @@ One row per run that decided something. Timing is at the slow corner and
      - 0 (router)
      - design area 21,040 (flow report), against 21,702
 
+   * - `Derivative stepping B, first rounds <lnk8_stepping_b.rst>`_, not kept
+     - 3115304 with the round's own folder, uncommitted
+     - ECO round and GDS, flow's timing only
+     - +48.7
+     - 0
+     - +19.8 and +19.7 (FF, flow report), 2,485 and 1,416 instances touched
+     - 
+     - 0 (router)
+     - 
+   * - `Derivative stepping B <lnk8_stepping_b.rst>`_
+     - 8fe0d6e (round), b753cda (sign-off)
+     - GDS, whole sign-off of ``fornax_lnk8_b``: SIGNOFF PASS but for the
+       missing record row
+     - +48.7 (flow), +55.4 (sign-off)
+     - 0
+     - +14.2 (FF, flow report), +13.7 (FF, sign-off), 1 instance touched
+     - 0
+     - 0
+     - 13,125
+   * - `Release 1.1, make signoff <release_1_1.rst>`_, clean clone
+     - b753cda
+     - GDS, whole sign-off of all four with --record: SIGNOFF PASS for
+       ``fornax_lnk``, ``fornax_lnk8`` and ``fornax_lnk8_b``, OPEN for
+       ``fornax_lnk_b`` on frozen and goals, in 2 hours 5 minutes
+     - base +95.7, derivative +73.9 (980 ps), derivative B +55.4 (943 ps),
+       sign-off
+     - 0
+     - base +14.4, derivative +11.2, derivative B +13.7 (FF, sign-off)
+     - 0
+     - 0
+     - base 10,006, derivative 13,125
+   * - `Release 1.1, release runs <release_1_1.rst>`_
+     - b753cda
+     - release bars of ``fornax_lnk8`` and ``fornax_lnk8_b``
+     - as above
+     - 0
+     - as above
+     - 0
+     - 0
+     - as above
+
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision. It is written by ``signoff run --record`` and is not edited
 by hand.
