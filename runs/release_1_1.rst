@@ -84,10 +84,10 @@ were judged:
    mutants: 96.667 % (at least 85), 29 of 30 caught; 90 % (at least 70), 18 of 20 caught
    record: 20 of 20 items passed
 
-Revision A's release run on the clean build is listed in the table of runs
-with its time. The same release run on the working build of the derivative,
-whose final DEF, netlist and SPEF equal the clean build's, passed with all
-six faults caught, in 58 minutes 40 seconds:
+Revision A passed with nothing open, in 54 minutes 4 seconds, with its die
+goal judged (41,072 um2, at most 41,073), 29 of 30 mutants caught (bar 85%)
+and 18 of 20 in control logic (bar 70%), the record within its bounds, and
+all six deliberate faults caught:
 
 .. code-block:: text
 
@@ -97,6 +97,10 @@ six faults caught, in 58 minutes 40 seconds:
    base_outline | the command exited with 2 and printed 'check_floorplan: FAIL'
    split_clock_vt | the command exited with 2 and printed 'clock_skew: FAIL'
    ungated_clocks | the command exited with 2 and printed 'idle_power: FAIL'
+
+An earlier release run of revision A on the working build, whose final DEF,
+netlist and SPEF equal the clean build's, gave the same verdict and caught
+the same six faults, in 58 minutes 40 seconds.
 
 Own checks on the build
 -----------------------
