@@ -56,7 +56,7 @@ stage's database, and leaves tables for the next:
 
 .. code-block:: text
 
-   make -f Makefile -f scripts/hold_buffers.mk hold-buffers TOOL_THREADS=4 HOLD_BUFFERS_DIR=<folder>
+   make hold-buffers TOOL_THREADS=4 HOLD_BUFFERS_DIR=<folder>
 
 The repair names its buffers ``hold<N>``, and the script stops on such a name
 that is not a buffer. ``3_place.odb`` holds none. The ones in ``4_cts.odb``
