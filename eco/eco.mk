@@ -13,10 +13,11 @@ ECO_PERIOD_PS := 943
 ECO_SETUP_MARGIN_PS ?= 40
 ECO_HOLD_MARGIN_PS ?= 10
 
+ECO_HOLD_CELL := BUFx2_ASAP7_75t_R
 ECO_ENV = $(FLOW_FILES_ENV) CLK_CORE_PERIOD_PS=$(ECO_PERIOD_PS) BASE_RESULTS=$(abspath $(FLOW_RESULTS)) \
 	ECO_RESULTS=$(abspath $(ECO_RESULTS)) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
 	ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_LIMIT_PCT=3 ECO_DONT_USE="$(FLOW_DONT_USE)" \
-	ECO_HOLD_CELL=BUFx2_ASAP7_75t_R
+	ECO_HOLD_CELL=$(ECO_HOLD_CELL)
 ECO_STOCK_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(abspath $(ECO_DIR)) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" $(PNR_MAKE_VARS)
@@ -32,6 +33,8 @@ $(ECO_DIR)/final.def: $(FLOW_DIR)/final.def eco/stepping_b.tcl eco/eco.mk
 	rm -rf $(ECO_DIR)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_DIR)/synth
 	cp $(SYNTH_NETLIST) $(ECO_DIR)/synth/
+	mkdir -p $(dir $(ECO_DIR)/$(FLOW_CHAIN_REPORT:$(FLOW_DIR)/%=%))
+	cp $(FLOW_CHAIN_REPORT) $(ECO_DIR)/$(FLOW_CHAIN_REPORT:$(FLOW_DIR)/%=%)
 	$(ECO_ENV) $(call pnr_script,eco/stepping_b.tcl,$(ECO_REPORTS)/round_1.log)
 	grep -h "^eco:" $(ECO_REPORTS)/round_1.log
 	if [ -f $(ECO_RESULTS)/unchanged ]; then \

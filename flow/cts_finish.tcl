@@ -59,6 +59,11 @@ foreach {name peers} $::sram_clock_peers {
 global_connect
 estimate_parasitics -placement
 
+# Scan chains walked gate by gate and leaf by leaf, now that the leaves are known, so that few
+# hops cross between gated subtrees and need hold buffers
+source [file join [file dirname [info script]] scan_restitch.tcl]
+estimate_parasitics -placement
+
 # Constraints again, now that the clocks are propagated through the tree. The port delays then
 # count from the registers' mean clock arrival.
 set ::clock_tree_built 1

@@ -6,6 +6,8 @@ DESIGN_NAME := $(BLOCK)
 FLOW_DIR ?= $(BUILD)/flow$(BLOCK_SUFFIX)
 FLOW_RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN_NAME)/base
 FLOW_REPORTS := $(FLOW_DIR)/reports
+# Scan chains in shift order, as the restitch after the tree leaves them
+FLOW_CHAIN_REPORT := $(FLOW_REPORTS)/asap7/$(DESIGN_NAME)/base/scan_chains.txt
 FLOW_CONFIG := $(CURDIR)/$(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["flow"]["config"])')
 SYNTH_NETLIST := $(FLOW_DIR)/synth/$(DESIGN_NAME).v
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -56,7 +58,7 @@ endef
 FLOORPLAN_SCRIPTS := $(FLOW_CONFIG) flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
 	flow/pdn.tcl flow/bumps.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := $(FLOW_CONFIG) flow/config.mk flow/clock_gates.tcl flow/scan_stitch.tcl
-CTS_SCRIPTS := flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl tools/tools.mk
+CTS_SCRIPTS := flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_restitch.tcl tools/tools.mk
 ROUTE_SCRIPTS := flow/route.mk flow/route_margins.tcl
 FINAL_SCRIPTS := flow/final.mk flow/final_layers.tcl
 
@@ -127,15 +129,30 @@ $(FLOW_DIR)/route.def: $(FLOW_DIR)/grt.def $(ROUTE_SCRIPTS)
 # Final database, extraction, the flow's final report and the GDS
 final gds: $(FLOW_DIR)/final.def
 
-$(FLOW_DIR)/final.def: $(FLOW_DIR)/route.def $(FINAL_SCRIPTS)
+# After the finish, a hold round on the routed layout: each endpoint that keeps less than the
+# 10 ps hold allowance at the fast corner, in the flow's extraction, gets delay buffers one at a
+# time. It is stepping B's round (eco/stepping_b.tcl) at the sign-off period with no setup
+# margin, so that it mends hold only. Global route reads the long wires from the scan_in pins
+# slower than extraction does, so a hold miss there shows only once the layout is routed. A
+# round that touches nothing leaves the finish's files as they are.
+FINAL_HOLD_ENV = $(FLOW_FILES_ENV) CLK_CORE_PERIOD_PS= BASE_RESULTS=$(abspath $(FLOW_RESULTS)) \
+	ECO_RESULTS=$(abspath $(FLOW_RESULTS)) ECO_SETUP_MARGIN_PS=0 ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
+	ECO_LIMIT_PCT=3 ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_HOLD_CELL=$(ECO_HOLD_CELL)
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/route.def $(FINAL_SCRIPTS) eco/stepping_b.tcl
 	$(STOCK_FLOW) clean_finish
 	$(STOCK_FLOW) finish
+	rm -f $(FLOW_RESULTS)/unchanged
+	$(FINAL_HOLD_ENV) $(call pnr_script,eco/stepping_b.tcl,$(FLOW_REPORTS)/hold_round.log)
+	grep -h "^eco:" $(FLOW_REPORTS)/hold_round.log
+	if [ -f $(FLOW_RESULTS)/unchanged ]; then rm $(FLOW_RESULTS)/unchanged; else $(STOCK_FLOW) do-6_report do-gds; fi
 	$(call stage_timing,6_final,extracted)
 	$(call stage_def,6_final,$@)
 
 # Hand-off views of the final layout at its revision's period (VIEW_PERIOD_PS, empty for the
 # base's 980 ps): netlist, parasitics, GDS, constraints of each mode, abstract LEF and a timing
-# model of each corner. The files and the timing library are named VIEW_FILE_NAME (the block's
+# model of each corner, and the scan chains in shift order for the chip's test flow (one line a
+# cell: chain, instance, flop or latch). The files and the timing library are named VIEW_FILE_NAME (the block's
 # name unless a revision gives its own); the cell keeps the block's name.
 VIEWS_DIR := $(FLOW_DIR)/views
 VIEW_PERIOD_PS ?=
@@ -152,6 +169,7 @@ $(VIEWS_DIR)/$(VIEW_FILE_NAME).lef: $(FLOW_DIR)/final.def flow/write_views.tcl c
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/$(VIEW_FILE_NAME).v
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/$(VIEW_FILE_NAME).spef
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/$(VIEW_FILE_NAME).gds
+	cp $(FLOW_CHAIN_REPORT) $(VIEWS_DIR)/$(VIEW_FILE_NAME)_scan_chains.txt
 	sed '/^set_driving_cell/d' constraints/func.sdc > $(VIEWS_DIR)/func_without_drivers.sdc
 	$(foreach corner,slow typical fast,$(VIEW_ENV) VIEW=liberty VIEW_LIBS="$(VIEW_LIBS_$(corner))" \
 		VIEW_SDC=$(abspath $(VIEWS_DIR))/func_without_drivers.sdc VIEW_OUT=$(abspath $(VIEWS_DIR))/$(VIEW_FILE_NAME)_$(corner).lib \

@@ -59,7 +59,7 @@ reset-sim: $(CELL_FLAVOURS)
 
 # Scan shift: chain order from the layout's report, checked against the netlist
 SCAN_NETLIST ?= $(CHECK_NETLIST)
-SCAN_CHAIN_REPORT ?= $(FLOW_REPORTS)/asap7/$(DESIGN_NAME)/base/scan_chains.txt
+SCAN_CHAIN_REPORT ?= $(FLOW_CHAIN_REPORT)
 SCAN_DIR := $(CHECK_DIR)/scan_shift
 
 scan-sim: $(CELL_FLAVOURS)
