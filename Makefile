@@ -55,7 +55,8 @@ ci-fornax_lnk ci-fornax_lnk8: ci-%:
 # Every result from a clean checkout to GDS: both blocks built side by side, each with its
 # stepping B and the project's own checks, then the four sign-off runs, one at a time. Each run
 # renews its rows of runs/signoff.csv, which is committed after them.
-BLOCK_RESULTS := final views check-floorplan check-skew check-slvt reset-sim scan-sim idle-power
+BLOCK_RESULTS := final views check-floorplan check-floorplan-routed check-skew check-slvt reset-sim scan-sim \
+	idle-power
 
 signoff:
 	$(MAKE) --no-print-directory -j2 --output-sync=recurse results-fornax_lnk results-fornax_lnk8

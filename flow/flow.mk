@@ -62,7 +62,7 @@ CTS_SCRIPTS := flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_re
 ROUTE_SCRIPTS := flow/route.mk flow/route_margins.tcl
 FINAL_SCRIPTS := flow/final.mk flow/final_layers.tcl
 
-.PHONY: synth floorplan place cts grt route final gds views early equiv check-floorplan \
+.PHONY: synth floorplan place cts grt route final gds views early equiv check-floorplan check-floorplan-routed \
 	check-skew check-slvt picture supply-points
 
 # Synthesis
@@ -197,6 +197,12 @@ $(FLOW_DIR)/equiv/placed.v: $(FLOW_DIR)/place.def flow/write_netlist.tcl
 # Floorplan and scan targets on the placed design, against the block's own settings
 check-floorplan: $(FLOW_DIR)/place.def
 	$(FLOW_ENV) DEF_IN=$(abspath $(FLOW_DIR)/place.def) FLOW_SETTINGS=$(FLOW_CONFIG) \
+		openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# The same targets on the routed layout, whose chains the restitch after the tree has ordered
+# anew; fill and decap cells take no part in its utilization
+check-floorplan-routed: $(FLOW_DIR)/final.def
+	$(FLOW_ENV) DEF_IN=$(abspath $(FLOW_DIR)/final.def) FLOW_SETTINGS=$(FLOW_CONFIG) \
 		openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # Supply points of the block's bumps, for the [power] sources of its sign-off configuration

@@ -1,4 +1,5 @@
-# Holds the placed design and the flow's settings to the floorplan and scan targets.
+# Holds the placed design (or the routed one) and the flow's settings to the floorplan and scan
+# targets.
 # openroad -exit scripts/check_floorplan.tcl, with DEF_IN, FLOW_SETTINGS and FLOW_HOME set; exits 1 on
 # a miss.
 
@@ -60,6 +61,10 @@ set srams {}
 set cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    # Fill and decap cells of a routed layout take no part in the placed utilization
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     set area [expr {$area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
     if {[$master getName] eq "fakeram_256x64"} {
         lappend srams $inst
