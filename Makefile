@@ -27,6 +27,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include scripts/checks.mk
 include scripts/hold_buffers.mk
+include scripts/faults.mk
 include eco/eco.mk
 
 # Reference model and generated cases

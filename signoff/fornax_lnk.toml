@@ -32,35 +32,35 @@ name = "unreset_run"
 patch = "tests/faults/unreset_run.patch"
 command = "make reset-sim"
 says = "RESET FAIL"
-needs = ["build/flow/synth/fornax_lnk.v"]
+needs = ["$flow/synth/fornax_lnk.v"]
 
 [[fault]]
 name = "slvt_everywhere"
-build = "sh tests/faults/slvt_everywhere.sh build/flow/final.def"
-command = "make -o build/flow/final.def check-slvt"
+build = "make fault-slvt-everywhere"
+command = "make check-slvt-as-built"
 says = "slvt_share: FAIL"
-needs = ["build/flow/final.def"]
+needs = ["$flow/final.def"]
 
 [[fault]]
 name = "split_clock_vt"
-build = "sh tests/faults/split_clock_vt.sh build/flow/final.def"
-command = "make -o build/flow/final.def check-skew"
+build = "make fault-split-clock-vt"
+command = "make check-skew-as-built"
 says = "clock_skew: FAIL"
-needs = ["build/flow/final.def"]
+needs = ["$flow/final.def"]
 release = true
 
 [[fault]]
 name = "cut_scan_chain"
-build = "sh tests/faults/cut_scan_chain.sh build/flow/results/asap7/fornax_lnk/base/6_final.v"
+build = "make fault-cut-scan-chain"
 command = "make scan-sim"
 says = "SCAN FAIL"
-needs = ["build/flow/results/asap7/fornax_lnk/base/6_final.v"]
+needs = ["$flow/results/asap7/fornax_lnk/base/6_final.v"]
 release = true
 
 [[fault]]
 name = "ungated_clocks"
-build = "sh tests/faults/ungated_clocks.sh build/flow/results/asap7/fornax_lnk/base/6_final.v"
+build = "make fault-ungated-clocks"
 command = "make idle-power"
 says = "idle_power: FAIL"
-needs = ["build/flow/results/asap7/fornax_lnk/base/6_final.v", "build/flow/results/asap7/fornax_lnk/base/6_final.spef"]
+needs = ["$flow/results/asap7/fornax_lnk/base/6_final.v", "$flow/results/asap7/fornax_lnk/base/6_final.spef"]
 release = true

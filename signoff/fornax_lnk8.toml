@@ -32,42 +32,42 @@ name = "unreset_run"
 patch = "tests/faults/unreset_run.patch"
 command = "make BLOCK=fornax_lnk8 reset-sim"
 says = "RESET FAIL"
-needs = ["build/flow8/synth/fornax_lnk8.v"]
+needs = ["$flow/synth/fornax_lnk8.v"]
 
 [[fault]]
 name = "slvt_everywhere"
-build = "sh tests/faults/slvt_everywhere.sh build/flow8/final.def"
-command = "make BLOCK=fornax_lnk8 -o build/flow8/final.def check-slvt"
+build = "make BLOCK=fornax_lnk8 fault-slvt-everywhere"
+command = "make BLOCK=fornax_lnk8 check-slvt-as-built"
 says = "slvt_share: FAIL"
-needs = ["build/flow8/final.def"]
+needs = ["$flow/final.def"]
 
 [[fault]]
 name = "split_clock_vt"
-build = "sh tests/faults/split_clock_vt.sh build/flow8/final.def"
-command = "make BLOCK=fornax_lnk8 -o build/flow8/final.def check-skew"
+build = "make BLOCK=fornax_lnk8 fault-split-clock-vt"
+command = "make BLOCK=fornax_lnk8 check-skew-as-built"
 says = "clock_skew: FAIL"
-needs = ["build/flow8/final.def"]
+needs = ["$flow/final.def"]
 release = true
 
 [[fault]]
 name = "cut_scan_chain"
-build = "sh tests/faults/cut_scan_chain.sh build/flow8/results/asap7/fornax_lnk8/base/6_final.v"
+build = "make BLOCK=fornax_lnk8 fault-cut-scan-chain"
 command = "make BLOCK=fornax_lnk8 scan-sim"
 says = "SCAN FAIL"
-needs = ["build/flow8/results/asap7/fornax_lnk8/base/6_final.v"]
+needs = ["$flow/results/asap7/fornax_lnk8/base/6_final.v"]
 release = true
 
 [[fault]]
 name = "ungated_clocks"
-build = "sh tests/faults/ungated_clocks.sh build/flow8/results/asap7/fornax_lnk8/base/6_final.v"
+build = "make BLOCK=fornax_lnk8 fault-ungated-clocks"
 command = "make BLOCK=fornax_lnk8 idle-power"
 says = "idle_power: FAIL"
-needs = ["build/flow8/results/asap7/fornax_lnk8/base/6_final.v", "build/flow8/results/asap7/fornax_lnk8/base/6_final.spef"]
+needs = ["$flow/results/asap7/fornax_lnk8/base/6_final.v", "$flow/results/asap7/fornax_lnk8/base/6_final.spef"]
 release = true
 
 [[fault]]
 name = "base_outline"
-build = "sh tests/faults/base_outline.sh"
-command = "make BLOCK=fornax_lnk8 -o build/flow8/place.def check-floorplan"
+build = "make BLOCK=fornax_lnk8 fault-base-outline"
+command = "make BLOCK=fornax_lnk8 check-floorplan-as-built"
 says = "check_floorplan: FAIL"
-needs = ["build/flow8/place.def"]
+needs = ["$flow/place.def"]
