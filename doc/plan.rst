@@ -598,13 +598,48 @@ Every flop is a scan flop except the stages of the synchronizers and reset
 synchronizers. ASAP7 scan flops have no asynchronous reset, so the design
 uses synchronous reset everywhere else. In the trial placement 11,468 scan
 flops form sixteen chains of 716 or 717 flops, so a full load at 100 MHz
-takes about 7.2 us. The chains are stitched by location after global
-placement, each in a vertical strip, up the west half and back down the
-east half so that both ends lie at the south edge. The ring flops form a
-segment of the westmost chain, with a lockup latch at each change of clock,
-because the two clock trees are not balanced against each other. In the
-RTL ``scan_out`` is 0. Note that the ASAP7 scan flop has only an inverting
-output, so a chain inverts its data at every flop.
+takes about 7.2 us. The ring flops form a segment of the westmost chain,
+with a lockup latch at each change of clock, because the two clock trees
+are not balanced against each other. In the RTL ``scan_out`` is 0. Note
+that the ASAP7 scan flop has only an inverting output, so a chain inverts
+its data at every flop.
+
+The chains are stitched twice. The first stitch, by location after global
+placement (``flow/scan_stitch.tcl``), gives each chain a vertical strip,
+walked up its west half and back down its east half so that both ends lie
+at the south edge, and it fixes which flops each chain holds. That stitch
+comes before the clock tree, so it can't see which clock gate and which
+leaf buffer will clock each flop. In release 1.1 about two hops in five
+launched under one clock gate and captured under another (4,469 of the
+base's hops, 6,269 of the derivative's, counted on the placed database),
+and the skew between two gated subtrees needed about one hold buffer a hop:
+one placed cell in nine was a hold buffer.
+
+The second stitch (``flow/scan_restitch.tcl``) runs once the tree is
+built, ahead of the timing repair. It traces each chain in the database
+and keeps its flops, its scan ports, its first and last flop (the ones
+next to its pins) and, on chain 0, the ring segment with its lockup
+latches. The other flops are walked gate by gate and, under each gate,
+leaf buffer by leaf buffer, each group in the order of its first flop
+along the first stitch, so that a chain still sweeps its strip. No chain
+may end on the first stage of a synchronizer; the synchronizers are not
+scan flops, so this only guards against a change in the first stitch.
+Hops between gates fall to 157 in the base and 128 in the derivative
+(working builds of the restitch commit). The chain report that the scan
+flush reads, and that the hand-off views carry, is written from the second
+stitch.
+
+Because the second stitch leaves few hold buffers, a few paths that the
+old buffers covered by chance now show the difference between global
+route and extraction. The sixteen ``scan_in`` pins sit together on the
+south edge (x = 188 to 207 um in the base) while the chains start in their
+strips, so the wires from the pins run up to about 140 um. Global route put part of one on M2 and read it 23 ps slower
+than the routed wire on M4 and M6, so its hold came out at 9.1 ps at FF
+after routing. The final stage therefore ends with a hold round on the
+routed layout: stepping B's round script at the sign-off period with no
+setup margin, which gives each endpoint under the 10 ps allowance a
+``BUFx2`` until it keeps it. On the base it added one buffer; on the
+derivative it touched nothing.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -979,7 +1014,8 @@ Derivative scan and supplies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative has 14,681 scan flops on the same sixteen chains, nine of
-918 flops and seven of 917, stitched by location as in the base. Chain 0
+918 flops and seven of 917, stitched by location and again after the tree
+as in the base. Chain 0
 carries the 193 flops of the ring node between its two lockup latches. A
 full load takes 918 shift cycles, 9.18 us at 100 MHz.
 
