@@ -150,10 +150,10 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/route.def $(FINAL_SCRIPTS) eco/stepping_b.tcl
 	$(call stage_def,6_final,$@)
 
 # Hand-off views of the final layout at its revision's period (VIEW_PERIOD_PS, empty for the
-# base's 980 ps): netlist, parasitics, GDS, constraints of each mode, abstract LEF and a timing
-# model of each corner, and the scan chains in shift order for the chip's test flow (one line a
-# cell: chain, instance, flop or latch). The files and the timing library are named VIEW_FILE_NAME (the block's
-# name unless a revision gives its own); the cell keeps the block's name.
+# base's 980 ps): netlist, parasitics, GDS, constraints of each mode, abstract LEF, a timing model
+# of each corner, and the scan chains in shift order for the chip's test flow (one line a cell:
+# chain, instance, flop or latch). The files and the timing library are named VIEW_FILE_NAME (the
+# block's name unless a revision gives its own); the cell keeps the block's name.
 VIEWS_DIR := $(FLOW_DIR)/views
 VIEW_PERIOD_PS ?=
 VIEW_FILE_NAME ?= $(DESIGN_NAME)
