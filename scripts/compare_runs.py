@@ -3,8 +3,9 @@
 
 Each build is given as LABEL=ROOT, where ROOT is a build folder (the project's build/ or a clean
 clone's) holding the sign-off run's report.json and the layout's own check logs. The sign-off run
-folder and the block's folders under ROOT are named by --signoff, --flow and --checks. A figure
-that a run lacks, or a log line that can't be read, stops the script.
+folder and the block's folders under ROOT are named by --signoff, --flow and --checks; without
+--flow and --checks only the sign-off figures are shown. A figure that a run lacks, or a log line
+that can't be read, stops the script.
 
     scripts/compare_runs.py --signoff signoff/full8 --flow flow8 --checks checks8 \
         before=/path/to/old/build after=build
@@ -82,8 +83,9 @@ OWN_ROWS = [
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", required=True, help="sign-off run folder under each build root")
-    parser.add_argument("--flow", required=True, help="the block's layout folder under each build root")
-    parser.add_argument("--checks", required=True, help="the block's check folder under each build root")
+    parser.add_argument("--flow", help="the block's layout folder under each build root")
+    parser.add_argument("--checks", help="the block's check folder under each build root; without it and --flow,\n"
+                        "only the sign-off figures are shown")
     parser.add_argument("builds", nargs="+", help="LABEL=ROOT")
     args = parser.parse_args()
 
@@ -93,7 +95,10 @@ def main():
             fail(f"'{build}' is not LABEL=ROOT")
         label, root = build.split("=", 1)
         figures = dict(read_report(root, args.signoff))
-        figures.update(own_figures(root, args.flow, args.checks))
+        if args.flow or args.checks:
+            if not (args.flow and args.checks):
+                fail("--flow and --checks go together")
+            figures.update(own_figures(root, args.flow, args.checks))
         columns.append((label, figures))
 
     table = [["Figure"] + [label for label, _ in columns]]
@@ -104,8 +109,9 @@ def main():
                 fail(f"{label}: the sign-off report has no {key}")
             row.append(form.format(figures[key] * scale))
         table.append(row)
-    for name, key, form in OWN_ROWS:
-        table.append([name] + [form.format(figures[key]) for _, figures in columns])
+    if args.flow:
+        for name, key, form in OWN_ROWS:
+            table.append([name] + [form.format(figures[key]) for _, figures in columns])
 
     widths = [max(len(row[index]) for row in table) for index in range(len(table[0]))]
     rule = "  ".join("=" * width for width in widths)
