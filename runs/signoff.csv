@@ -3,68 +3,67 @@ fornax_lnk,bench_cycles_per_event,256
 fornax_lnk,bench_latency_cycles,272
 fornax_lnk,bench_sustained_end_ns,199792
 fornax_lnk,bench_sustained_start_ns,187510
-fornax_lnk,cell_area_um2,10005.5
+fornax_lnk,cell_area_um2,9564.07
 fornax_lnk,core_area_um2,35006.2
 fornax_lnk,die_area_um2,35835.7
 fornax_lnk,excepted_endpoints,970
 fornax_lnk,exceptions,13
-fornax_lnk,hold_slack_ns,0.014373
+fornax_lnk,hold_slack_ns,0.014418
 fornax_lnk,max_delays_ns,10.98
 fornax_lnk,period_ns,0.98
-fornax_lnk,power_mw,24.776
-fornax_lnk,setup_slack_ns,0.095709
+fornax_lnk,power_mw,24.7674
+fornax_lnk,setup_slack_ns,0.108262
 fornax_lnk,synth_cells,55595
 fornax_lnk,timed_endpoints,59706
-fornax_lnk,wire_length_um,544497
+fornax_lnk,wire_length_um,564100
 fornax_lnk8,bench_cycles_per_event,256
 fornax_lnk8,bench_latency_cycles,273
 fornax_lnk8,bench_sustained_end_ns,199792
 fornax_lnk8,bench_sustained_start_ns,187510
-fornax_lnk8,cell_area_um2,13125
+fornax_lnk8,cell_area_um2,12395
 fornax_lnk8,core_area_um2,40183.8
 fornax_lnk8,die_area_um2,41072.3
 fornax_lnk8,excepted_endpoints,970
 fornax_lnk8,exceptions,13
-fornax_lnk8,hold_slack_ns,0.011215
+fornax_lnk8,hold_slack_ns,0.014122
 fornax_lnk8,max_delays_ns,10.98
 fornax_lnk8,period_ns,0.98
-fornax_lnk8,power_mw,25.3227
-fornax_lnk8,setup_slack_ns,0.073934
+fornax_lnk8,power_mw,25.2853
+fornax_lnk8,setup_slack_ns,0.079024
 fornax_lnk8,synth_cells,71851
 fornax_lnk8,timed_endpoints,75819
-fornax_lnk8,wire_length_um,727072
+fornax_lnk8,wire_length_um,743512
 fornax_lnk8_b,bench_cycles_per_event,256
 fornax_lnk8_b,bench_latency_cycles,273
 fornax_lnk8_b,bench_sustained_end_ns,199792
 fornax_lnk8_b,bench_sustained_start_ns,187510
-fornax_lnk8_b,cell_area_um2,13125.1
+fornax_lnk8_b,cell_area_um2,12395
 fornax_lnk8_b,core_area_um2,40183.8
 fornax_lnk8_b,die_area_um2,41072.3
-fornax_lnk8_b,eco_instances_pct,0.00109949
 fornax_lnk8_b,excepted_endpoints,970
 fornax_lnk8_b,exceptions,13
-fornax_lnk8_b,hold_slack_ns,0.01374
+fornax_lnk8_b,hold_slack_ns,0.014122
 fornax_lnk8_b,max_delays_ns,10.943
 fornax_lnk8_b,period_ns,0.943
-fornax_lnk8_b,power_mw,25.4319
-fornax_lnk8_b,setup_slack_ns,0.055433
+fornax_lnk8_b,power_mw,25.3948
+fornax_lnk8_b,setup_slack_ns,0.060524
 fornax_lnk8_b,synth_cells,71851
 fornax_lnk8_b,timed_endpoints,75819
-fornax_lnk8_b,wire_length_um,727072
+fornax_lnk8_b,wire_length_um,743512
 fornax_lnk_b,bench_cycles_per_event,256
 fornax_lnk_b,bench_latency_cycles,272
 fornax_lnk_b,bench_sustained_end_ns,199792
 fornax_lnk_b,bench_sustained_start_ns,187510
-fornax_lnk_b,cell_area_um2,10005.5
+fornax_lnk_b,cell_area_um2,9564.07
 fornax_lnk_b,core_area_um2,35006.2
 fornax_lnk_b,die_area_um2,35835.7
 fornax_lnk_b,excepted_endpoints,970
 fornax_lnk_b,exceptions,13
-fornax_lnk_b,hold_slack_ns,0.014373
+fornax_lnk_b,hold_slack_ns,0.014418
 fornax_lnk_b,max_delays_ns,10.943
 fornax_lnk_b,period_ns,0.943
-fornax_lnk_b,power_mw,24.8727
-fornax_lnk_b,setup_slack_ns,0.077209
+fornax_lnk_b,power_mw,24.8646
+fornax_lnk_b,setup_slack_ns,0.089762
 fornax_lnk_b,synth_cells,55595
 fornax_lnk_b,timed_endpoints,59706
-fornax_lnk_b,wire_length_um,544497
+fornax_lnk_b,wire_length_um,564100
