@@ -238,9 +238,10 @@ delays of zero and the 8 ps hold uncertainty of the constraints.
 
 A chip tree that balances the slices needs the insertion delay of each
 clock. The table gives the mean arrival at the registers, from the pin, in
-the sign-off of the routed base (the Fornax-LNK closure run). The port
-budgets count from a register at this mean arrival. Stepping B has the
-same trees.
+the sign-off of the routed base, and the earliest and latest sinks
+(registers and SRAM clock pins) from our skew script on the same layout
+(release 1.2, clean build of 4e930dc). The port budgets count from a
+register at this mean arrival. Stepping B has the same trees.
 
 .. list-table::
    :header-rows: 1
@@ -250,23 +251,26 @@ same trees.
      - TT (ps)
      - FF (ps)
    * - ``clk_core``, mean
-     - 288.1
-     - 205.1
-     - 158.4
+     - 288.9
+     - 205.8
+     - 159.1
    * - ``clk_core``, earliest to latest sink
-     - 279.1 to 325.0
-     - 196.2 to 231.8
-     - 148.5 to 180.0
+     - 280.0 to 325.6
+     - 197.5 to 232.3
+     - 149.9 to 180.0
    * - ``clk_ring``, mean
-     - 143.1
-     - 102.7
-     - 79.9
+     - 142.1
+     - 101.7
+     - 79.0
 
 Every hold check inside the block closes with at least 14.4 ps beyond the
-8 ps hold uncertainty, at the fast corner in both modes, and 33.9 ps at
-the slow corner. Flat timing of a block inside a chip top has read hold 4
-to 6 ps worse than the block alone, so this allowance covers that with
-about 8 ps to spare.
+8 ps hold uncertainty at the fast corner in both modes, 27.5 ps at the
+typical corner and 48.8 ps at the slow corner, at 980 ps. Stepping B's
+database is the same layout, and its sign-off at 943 ps gives the same
+hold, 14.4 ps at FF, 27.5 ps at TT and 48.8 ps at SS, in both modes.
+Flat timing of a block inside a chip top has read hold 4 to 6 ps worse than
+the block alone, so the 10 ps allowance covers that, with 4.4 ps to spare
+in both revisions.
 
 Port budgets
 ------------
@@ -449,15 +453,27 @@ has only an inverting output, so a chain of an even number of flops
 returns its input and a chain of an odd number returns its complement. A
 full load takes 718 shift cycles, 7.18 us at 100 MHz.
 
-The chains are stitched by location after placement. The core is cut into
-sixteen vertical strips from west to east, chain 0 westmost, and each chain
-runs up the west half of its strip and back down the east half, so that
-both of its ends lie at the south edge. Chain 0 also carries the 193 flops
-of the ring node, clocked by ``clk_ring``, as a segment after its first
-flop, entered through a lockup latch on ``clk_core`` and left through one
-on ``clk_ring``. Because the order follows the layout, it is taken from the
-routed netlist, never from the RTL, in which ``scan_out`` is 0 and
-``scan_in`` is unused.
+The chains are stitched twice. After placement the core is cut into
+sixteen vertical strips from west to east, chain 0 westmost, and each
+chain takes the flops of one strip, with both of its ends at the south
+edge. Chain 0 also carries the 193 flops of the ring node, clocked by
+``clk_ring``, as a segment after its first flop, entered through a lockup
+latch on ``clk_core`` and left through one on ``clk_ring``. Once the clock
+tree is built, each chain is stitched again: it keeps its flops, its first
+and last flop and chain 0's ring segment, and walks its other flops clock
+gate by clock gate and leaf buffer by leaf buffer, so that almost every
+shift hop stays under one leaf of the tree. The order therefore follows
+the layout and its tree. It is taken from the routed netlist or from the
+chain order file of the hand-off views, never from the RTL, in which
+``scan_out`` is 0 and ``scan_in`` is unused.
+
+The chain order file (``fornax_lnk_scan_chains.txt`` in the views) has one
+line a cell in shift order from ``scan_in[k]`` to ``scan_out[k]``: the chain
+number, the instance name as in the routed netlist, and ``flop`` or
+``latch``. A chip's test flow maps the bits of a pattern to registers by
+it. Each scan flop passes its data on inverted, so a bit shifted in from
+``scan_in[k]`` reaches a flop inverted once for each flop before it on the
+chain; the polarity follows from the position in the file.
 
 The shift mode's constraints clock ``clk_core`` and ``clk_ring`` at 10 ns
 (100 MHz) each, with the same uncertainties and derates as the functional
@@ -510,6 +526,9 @@ stepping B database if it is missing and writes the same views of it into
    * - Constraints, shift mode
      - ``build/flow/views/fornax_lnk_shift.sdc``
      - ``build/flow_b/views/fornax_lnk_shift.sdc``
+   * - Scan chain order
+     - ``build/flow/views/fornax_lnk_scan_chains.txt``
+     - ``build/flow_b/views/fornax_lnk_scan_chains.txt``
 
 The netlist is the routed one, with the clock trees, the repair buffers
 and the stitched scan chains. The SPEF comes from one extraction with the
@@ -633,6 +652,8 @@ base's:
      - ``build/flow8/views/fornax_lnk8_func.sdc``
    * - Constraints, shift mode
      - ``build/flow8/views/fornax_lnk8_shift.sdc``
+   * - Scan chain order
+     - ``build/flow8/views/fornax_lnk8_scan_chains.txt``
 
 ``make BLOCK=fornax_lnk8 eco-views`` builds the derivative's stepping B
 database if it is missing and writes the same views of it into
@@ -664,10 +685,14 @@ never both.
      - ``build/flow8_b/views/fornax_lnk8_b_func.sdc``
    * - Constraints, shift mode
      - ``build/flow8_b/views/fornax_lnk8_b_shift.sdc``
+   * - Scan chain order
+     - ``build/flow8_b/views/fornax_lnk8_b_scan_chains.txt``
 
-Stepping B differs from revision A by one buffer, ``eco_hold_buffer_022470``,
-at the scan input of ``u_resolver.trk_data[56]``. Its outline, pins,
-clock trees and supply grid are revision A's.
+Stepping B's database is revision A's. With the chains stitched again
+after the tree, revision A keeps +53.7 ps of setup and +16.1 ps of hold at
+943 ps in the flow's timing, above the round's 40 and 10 ps, so the round
+changed nothing, and the stepping B views are revision A's layout written
+at 943 ps.
 
 What Hand-off views and SRAM estimates say of the base's views holds for
 both revisions. The GDS refers to ``fakeram_256x64`` without defining it, and the
@@ -785,7 +810,8 @@ Derivative insertion delay and hold
 The timing models of the derivative include the insertion delay, as the
 base's do. The mean arrival at the registers comes from the sign-off of the
 routed derivative, and the earliest and latest sinks (registers and SRAM
-clock pins) from our skew script on the same layout.
+clock pins) from our skew script on the same layout (release 1.2, clean
+build of 4e930dc).
 
 .. list-table::
    :header-rows: 1
@@ -795,39 +821,32 @@ clock pins) from our skew script on the same layout.
      - TT (ps)
      - FF (ps)
    * - ``clk_core``, mean
-     - 317.8
-     - 226.2
+     - 318.0
+     - 226.3
      - 174.8
    * - ``clk_core``, earliest to latest sink
-     - 308.6 to 346.4
-     - 215.5 to 248.0
-     - 163.1 to 194.6
+     - 307.1 to 344.9
+     - 215.7 to 248.0
+     - 163.3 to 194.7
    * - ``clk_ring``, mean
-     - 135.3
-     - 98.6
-     - 77.7
+     - 135.7
+     - 98.9
+     - 77.9
 
 The core tree of the derivative is about 30 ps later at SS than the
 base's, so a chip tree must take these figures, not the base's.
 
-Every hold check inside the derivative closes with at least 11.2 ps beyond
-the 8 ps hold uncertainty at the fast corner in both modes, 12.9 ps at the
-typical corner and 14.2 ps at the slow corner (sign-off). The worst path
-runs from ``scan_in[5]`` to the scan input of ``u_resolver.trk_data[56]``.
-The 10 ps allowance for a chip top is therefore kept, with 1.2 ps to spare
-against the base's 4.4 ps. Note that the flow's timing of the same
-layout read 9.9 ps at the fast corner, so the margin is small and should
-be checked again in the chip's flat timing.
-
-Stepping B has the same trees, since its timing round changed no clock net,
-and its sign-off at 943 ps gives the same mean arrivals as the table above.
-Its round put a buffer at the worst endpoint, so every hold check inside
-stepping B closes with at least 13.7 ps beyond the hold uncertainty at the
-fast corner, 25.2 ps at the typical corner and 35.2 ps at the slow corner,
-in both modes. The worst path is then the scan hop from the east bank's
-``group_masks[136]`` to ``u_matcher[8].u_cell.u_west.u_compare.winner[20]``,
-and the allowance for a chip top is kept with 3.7 ps to spare. The port
-budgets of stepping B are those of Port budgets at 943 ps.
+Every hold check inside the derivative closes with at least 14.1 ps beyond
+the 8 ps hold uncertainty at the fast corner in both modes, 22.3 ps at the
+typical corner and 35.0 ps at the slow corner, at 980 ps (sign-off). The
+10 ps allowance for a chip top is therefore kept with 4.1 ps to spare,
+against 1.2 ps in release 1.1, where 18 of the 20 worst hold paths at the
+fast corner were scan hops between clock gates. Stepping B is the same
+layout, and its sign-off at 943 ps gives the same hold, 14.1 ps at FF,
+22.3 ps at TT and 35.0 ps at SS, in both modes. The worst path at every
+corner runs from ``scan_in[9]`` to the scan input of
+``u_resolver.trk_data[115]``, the first flop of chain 9. The port budgets
+of stepping B are those of Port budgets at 943 ps.
 
 Derivative scan
 ~~~~~~~~~~~~~~~
@@ -858,4 +877,7 @@ routed derivative are:
 Chain 0 carries the 193 flops of the ring node, as in the base. A full load
 takes 918 shift cycles, 9.18 us at 100 MHz. The lengths come from the scan
 flush of the routed netlist, which shifted a pattern through all sixteen
-chains without error.
+chains without error. The chains are stitched twice, as the base's (Scan),
+and their order is in ``fornax_lnk8_scan_chains.txt`` of revision A's views
+and ``fornax_lnk8_b_scan_chains.txt`` of stepping B's, which are the same
+order.
