@@ -624,8 +624,8 @@ leaf buffer by leaf buffer, each group in the order of its first flop
 along the first stitch, so that a chain still sweeps its strip. No chain
 may end on the first stage of a synchronizer; the synchronizers are not
 scan flops, so this only guards against a change in the first stitch.
-Hops between gates fall to 157 in the base and 128 in the derivative
-(working builds of the restitch commit). The chain report that the scan
+Hops between gates fall to 157 in the base and 144 in the derivative
+(clean build of 4e930dc). The chain report that the scan
 flush reads, and that the hand-off views carry, is written from the second
 stitch.
 

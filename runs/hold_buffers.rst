@@ -11,6 +11,10 @@ more with its scan chains stitched again after the clock tree. That build
 needed 1,973 hold buffers and routed with more hold slack than the released
 layout.
 
+The proposed change below is in the flow from release 1.2 on, for both
+blocks (``scan_restitch.rst``). The figures here stay those of releases 1.0
+and 1.1.
+
 Runs
 ----
 

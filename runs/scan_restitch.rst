@@ -83,7 +83,7 @@ floorplan check now also runs on the routed layout
 scan flop on one chain, lengths within 10%, a lockup latch at each change
 of clock.
 
-.. list-table:: Scan hops between clock gates (counted by the restitch)
+.. list-table:: Scan hops between clock gates (the restitch's log line, clean build of 4e930dc)
    :header-rows: 1
 
    * - Block
@@ -94,7 +94,7 @@ of clock.
      - 157
    * - ``fornax_lnk8``
      - 6,269
-     - 128
+     - 144
 
 ``make hold-buffers`` counts the hops by a finer rule (a hop at a port, or
 through a lockup latch, is a class of its own): after the change the base
