@@ -474,10 +474,11 @@ Figures that got worse, and why:
   cells SLVT only in the new build after the tree, 837 only in the old;
   2,253 against 1,949 in all). The derivative's share fell, 3.2% to 3.0%.
 * Idle power share, 10.32% to 10.59% (base) and 8.48% to 8.80%
-  (derivative). The idle power itself barely moved (base 3.972 to
-  3.982 mW); the full-load power of the standard cells fell (38.50 to
-  37.61 mW in the base), because the hold buffers that went had toggled
-  with the registers that feed them. The share is the idle power over the
+  (derivative). The idle power itself barely moved (3.972 to 3.982 mW in
+  the base, 4.251 to 4.250 mW in the derivative); the full-load power of
+  the standard cells fell (38.50 to 37.61 mW and 50.14 to 48.32 mW),
+  because the hold buffers that went had toggled with the registers that
+  feed them. The share is the idle power over the
   full-load power, so it rose. It stays under the 15% limit.
 
 Workload power at TT moved by -0.01 and -0.03 mW, and leakage at TT by -3
