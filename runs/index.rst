@@ -258,6 +258,41 @@ One row per run that decided something. Timing is at the slow corner and
      - 0
      - 0
      - as above
+   * - `Scan restitch <scan_restitch.rst>`_, working build
+     - c4ef04c and its working trees
+     - GDS of both blocks from the released placement, with the chains
+       stitched again after the tree and the hold round after the finish
+     - base +88.1, derivative +53.7 (flow's timing, routed)
+     - 0
+     - base +16.8, derivative +16.1 (flow's timing); hold buffers 1,600 + 1
+       and 1,976
+     - 0, and one gcell edge in the derivative
+     - 0
+     - base 9,564, derivative 12,395
+   * - `Release 1.2, make signoff <release_1_2.rst>`_, clean clone
+     - 4e930dc
+     - GDS, whole sign-off of all four with --record: SIGNOFF PASS for
+       ``fornax_lnk`` and ``fornax_lnk8``, OPEN for both stepping B levels
+       on frozen and goals, in 1 hour 51 minutes
+     - base +108.3, derivative +79.0 (980 ps); base B +89.8, derivative B
+       +60.5 (943 ps), sign-off
+     - 0
+     - base +14.4, derivative +14.1 (FF, sign-off, both revisions)
+     - 0, and one gcell edge in the derivative
+     - 0
+     - base 9,564, derivative 12,395
+   * - `Release 1.2, release runs <release_1_2.rst>`_
+     - 4e930dc
+     - release bars: SIGNOFF PASS for ``fornax_lnk8`` (30 passed, six
+       faults caught) and ``fornax_lnk`` (30 passed, five faults caught);
+       SIGNOFF FAIL for both stepping B levels, on frozen and goals only
+       (the two tool: rows, which release bars do not allow open)
+     - as above
+     - 0
+     - as above
+     - 0, and one gcell edge in the derivative
+     - 0
+     - as above
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision. It is written by ``signoff run --record`` and is not edited
