@@ -503,3 +503,8 @@ What was not run
   changed.
 * The trial of release 1.1 (``hold_buffers_trial.patch``) is replaced by
   ``flow/scan_restitch.tcl``; the trial's own build was not repeated.
+* The removal of buffers from old hops found nothing to remove in either
+  flow, since the restitch runs before any hold repair. It was exercised
+  only once, outside the flow, on release 1.1's base database after the
+  tree's repair (``4_1_cts.odb``), where it removed 3,375 hold buffers of
+  old hops; that result was not routed or simulated.
