@@ -84,10 +84,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", required=True, help="sign-off run folder under each build root")
     parser.add_argument("--flow", help="the block's layout folder under each build root")
-    parser.add_argument("--checks", help="the block's check folder under each build root; without it and --flow,\n"
+    parser.add_argument("--checks", help="the block's check folder under each build root; without it and --flow, "
                         "only the sign-off figures are shown")
     parser.add_argument("builds", nargs="+", help="LABEL=ROOT")
     args = parser.parse_args()
+    if bool(args.flow) != bool(args.checks):
+        fail("--flow and --checks go together")
 
     columns = []
     for build in args.builds:
@@ -95,9 +97,7 @@ def main():
             fail(f"'{build}' is not LABEL=ROOT")
         label, root = build.split("=", 1)
         figures = dict(read_report(root, args.signoff))
-        if args.flow or args.checks:
-            if not (args.flow and args.checks):
-                fail("--flow and --checks go together")
+        if args.flow:
             figures.update(own_figures(root, args.flow, args.checks))
         columns.append((label, figures))
 
