@@ -131,19 +131,17 @@ final gds: $(FLOW_DIR)/final.def
 
 # After the finish, a hold round on the routed layout: each endpoint that keeps less than the
 # 10 ps hold allowance at the fast corner, in the flow's extraction, gets delay buffers one at a
-# time. It is stepping B's round (eco/stepping_b.tcl) at the sign-off period with no setup
-# margin, so that it mends hold only. Global route reads the long wires from the scan_in pins
-# slower than extraction does, so a hold miss there shows only once the layout is routed. A
-# round that touches nothing leaves the finish's files as they are.
-FINAL_HOLD_ENV = $(FLOW_FILES_ENV) CLK_CORE_PERIOD_PS= BASE_RESULTS=$(abspath $(FLOW_RESULTS)) \
-	ECO_RESULTS=$(abspath $(FLOW_RESULTS)) ECO_SETUP_MARGIN_PS=0 ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
-	ECO_LIMIT_PCT=3 ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_HOLD_CELL=$(ECO_HOLD_CELL)
+# time. It is the steppings' round (eco/round.tcl) at the sign-off period with no setup margin,
+# so that it mends hold only. Global route reads the long wires from the scan_in pins slower
+# than extraction does, so a hold miss there shows only once the layout is routed. A round that
+# touches nothing leaves the finish's files as they are.
+FINAL_HOLD_ENV = $(call eco_env,$(DESIGN_NAME),revision A hold round,,0,$(FLOW_RESULTS),$(FLOW_RESULTS))
 
-$(FLOW_DIR)/final.def: $(FLOW_DIR)/route.def $(FINAL_SCRIPTS) eco/stepping_b.tcl
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/route.def $(FINAL_SCRIPTS) eco/round.tcl
 	$(STOCK_FLOW) clean_finish
 	$(STOCK_FLOW) finish
 	rm -f $(FLOW_RESULTS)/unchanged
-	$(FINAL_HOLD_ENV) $(call pnr_script,eco/stepping_b.tcl,$(FLOW_REPORTS)/hold_round.log)
+	$(FINAL_HOLD_ENV) $(call pnr_script,eco/round.tcl,$(FLOW_REPORTS)/hold_round.log)
 	grep -h "^eco:" $(FLOW_REPORTS)/hold_round.log
 	if [ -f $(FLOW_RESULTS)/unchanged ]; then rm $(FLOW_RESULTS)/unchanged; else $(STOCK_FLOW) do-6_report do-gds; fi
 	$(call stage_timing,6_final,extracted)
