@@ -54,8 +54,8 @@ ci-fornax_lnk ci-fornax_lnk8: ci-%:
 	$(MAKE) --no-print-directory -j1 BLOCK=$* $(BLOCK_CI)
 
 # Every result from a clean checkout to GDS: both blocks built side by side, each with its
-# stepping B and the project's own checks, then the four sign-off runs, one at a time. Each run
-# renews its rows of runs/signoff.csv, which is committed after them.
+# steppings B and C and the project's own checks, then the six sign-off runs, one at a time.
+# Each run renews its rows of runs/signoff.csv, which is committed after them.
 BLOCK_RESULTS := final views check-floorplan check-floorplan-routed check-skew check-slvt reset-sim scan-sim \
 	idle-power
 
@@ -65,13 +65,18 @@ signoff:
 	signoff run signoff/fornax_lnk.toml -D flow=$(BUILD)/flow --record --out $(BUILD)/signoff/full || status=1; \
 	signoff run signoff/fornax_lnk_b.toml -D base=$(BUILD)/flow -D flow=$(BUILD)/flow_b --record \
 		--out $(BUILD)/signoff/full_b || status=1; \
+	signoff run signoff/fornax_lnk_c.toml -D base=$(BUILD)/flow -D flow=$(BUILD)/flow_c --record \
+		--out $(BUILD)/signoff/full_c || status=1; \
 	signoff run signoff/fornax_lnk8.toml -D flow=$(BUILD)/flow8 --record --out $(BUILD)/signoff/full8 || status=1; \
 	signoff run signoff/fornax_lnk8_b.toml -D base=$(BUILD)/flow8 -D flow=$(BUILD)/flow8_b --record \
 		--out $(BUILD)/signoff/full8_b || status=1; \
+	signoff run signoff/fornax_lnk8_c.toml -D base=$(BUILD)/flow8 -D flow=$(BUILD)/flow8_c --record \
+		--out $(BUILD)/signoff/full8_c || status=1; \
 	exit $$status
 
 results-fornax_lnk results-fornax_lnk8: results-%:
-	$(MAKE) --no-print-directory -j1 BLOCK=$* $(BLOCK_RESULTS) eco eco-views eco-checks
+	$(MAKE) --no-print-directory -j1 BLOCK=$* $(BLOCK_RESULTS) eco eco-views eco-checks eco-c eco-c-views \
+		eco-c-checks
 
 clean:
 	rm -rf $(BUILD)/*

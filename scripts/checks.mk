@@ -84,13 +84,19 @@ POWER_LIBS := $(foreach vt,L R SL, \
 	$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_TT_nldm_220123.lib) \
 	$(ASAP7_LIB_DIR)/fakeram_256x64.lib
 
-# The two windows simulate side by side, two threads each.
+# The two windows simulate side by side, two threads each, at revision A's period unless
+# POWER_CORE_HALF_NS gives another.
+POWER_PERIOD_PS ?=
+POWER_CORE_HALF_NS ?=
+POWER_PERIOD_ARG := $(if $(POWER_CORE_HALF_NS),+run_core_half_ns=$(POWER_CORE_HALF_NS))
+POWER_PERIOD_ENV := $(if $(POWER_PERIOD_PS),CLK_CORE_PERIOD_PS=$(POWER_PERIOD_PS),env -u CLK_CORE_PERIOD_PS)
+
 idle-power: $(CELL_FLAVOURS)
 	$(call need_files,idle-power,$(POWER_NETLIST) $(POWER_SPEF) $(POWER_LIBS) $(SRAM_MODEL))
 	rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
 	printf '%s\n' $(NETLIST_MODELS) $(POWER_NETLIST) tests/idle_power/idle_tb.v > $(POWER_DIR)/files.f
-	( $(call simulate,$(POWER_DIR)/files.f,idle_tb,$(POWER_DIR)/full.log,2,$(CHECK_DEFINES) +window=full +vcd=$(POWER_DIR)/full.vcd) ) & full=$$!; \
-	( $(call simulate,$(POWER_DIR)/files.f,idle_tb,$(POWER_DIR)/idle.log,2,$(CHECK_DEFINES) +window=idle +vcd=$(POWER_DIR)/idle.vcd) ) & idle=$$!; \
+	( $(call simulate,$(POWER_DIR)/files.f,idle_tb,$(POWER_DIR)/full.log,2,$(CHECK_DEFINES) +window=full +vcd=$(POWER_DIR)/full.vcd $(POWER_PERIOD_ARG)) ) & full=$$!; \
+	( $(call simulate,$(POWER_DIR)/files.f,idle_tb,$(POWER_DIR)/idle.log,2,$(CHECK_DEFINES) +window=idle +vcd=$(POWER_DIR)/idle.vcd $(POWER_PERIOD_ARG)) ) & idle=$$!; \
 	wait $$full || exit 1; wait $$idle || exit 1
 	@for window in full idle; do \
 		grep -h "^dictionary\|window\|^ERROR\|^IDLE_TB" $(POWER_DIR)/$$window.log; \
@@ -104,7 +110,7 @@ idle-power: $(CELL_FLAVOURS)
 	for job in $$jobs; do wait $$job || exit 1; done
 # The equivalence netlist has no scan_out ports, and their output delays change no power.
 	grep -v 'scan_out' constraints/func.sdc > $(POWER_DIR)/func.sdc
-	env -u CLK_CORE_PERIOD_PS POWER_TOP=$(DESIGN_NAME) POWER_LIBS="$(POWER_LIBS)" \
+	$(POWER_PERIOD_ENV) POWER_TOP=$(DESIGN_NAME) POWER_LIBS="$(POWER_LIBS)" \
 		POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(POWER_DIR)/func.sdc \
 		POWER_FULL_SAIF=$(POWER_DIR)/full.saif POWER_IDLE_SAIF=$(POWER_DIR)/idle.saif \
 		POWER_SCOPE=idle_tb/dut \

@@ -32,7 +32,8 @@ module idle_tb;
     real core_half_ns;
 
     // The core runs at the ring's 100 MHz while the dictionary loads, to
-    // shorten the run, and at its own 0.98 ns in the measured windows.
+    // shorten the run, and at its own 0.98 ns in the measured windows, or at
+    // the period that +run_core_half_ns gives for another grade.
     initial begin
         if (!$value$plusargs("load_core_half_ns=%f", core_half_ns))
             core_half_ns = 5.0;
@@ -325,7 +326,9 @@ module idle_tb;
                  DICT_WORDS, errors, $realtime);
 
         @(negedge clk_core);
-        core_half_ns = CORE_HALF_NS;
+        if (!$value$plusargs("run_core_half_ns=%f", core_half_ns))
+            core_half_ns = CORE_HALF_NS;
+        $display("window: core clock period %0.4f ns", 2.0 * core_half_ns);
         repeat (8) @(negedge clk_core);
 
         write_register(CONTROL, 64'h1);
