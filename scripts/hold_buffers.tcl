@@ -28,11 +28,12 @@ proc read_stage {stage} {
     return [ord::get_db_block]
 }
 
-# The repair names its buffers hold<N>. A cell of that name that is no buffer stops the count.
+# The repair names its buffers hold<N>, the hold round after the finish eco_hold_buffer_<N>. A
+# cell of either name that is no buffer stops the count.
 proc hold_buffers {block} {
     set found [dict create]
     foreach inst [$block getInsts] {
-        if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+        if {![regexp {^(hold|eco_hold_buffer_)[0-9]+$} [$inst getName]]} {
             continue
         }
         set master [[$inst getMaster] getName]
@@ -603,10 +604,13 @@ switch $part {
                 dict set origin $name tree
             } elseif {[dict exists $names(5_1_grt) $name]} {
                 dict set origin $name route
+            } elseif {[string match eco_hold_buffer_* $name]} {
+                dict set origin $name round
             } else {
-                fail "$name comes after global route"
+                fail "$name comes after global route and is not the hold round's"
             }
         }
+        set origins {tree route round}
         foreach stage {4_cts 5_1_grt} {
             set lost($stage) 0
             foreach name [dict keys $names($stage)] {
@@ -683,6 +687,10 @@ switch $part {
             set low [expr {int(floor($slack / 5.0)) * 5}]
             format "%+d..%+d" $low [expr {$low + 5}]
         }
+        proc amount {name key} {
+            upvar #0 $name table
+            expr {[info exists table($key)] ? $table($key) : 0}
+        }
         proc tally {name key {amount 1}} {
             upvar #0 $name table
             if {![info exists table($key)]} {
@@ -757,26 +765,28 @@ switch $part {
             upvar #0 $name table
             say ""
             say $title
-            say [format "  %-36s %8s %8s %8s" "" "tree" "route" "total"]
+            say [format "  %-36s %8s %8s %8s %8s" "" "tree" "route" "round" "total"]
             set keys [lsort -unique [lmap key [array names table] {lindex [split $key ,] 0}]]
             if {$order eq "-numeric"} {
                 set keys [lsort -command by_number $keys]
             }
             foreach key $keys {
-                set tree [expr {[info exists table($key,tree)] ? $table($key,tree) : 0}]
-                set route [expr {[info exists table($key,route)] ? $table($key,route) : 0}]
-                say [format "  %-36s %8d %8d %8d" $key $tree $route [expr {$tree + $route}]]
+                set counts [lmap stage $::origins {amount $name $key,$stage}]
+                say [format "  %-36s %8d %8d %8d %8d" $key {*}$counts [tcl::mathop::+ {*}$counts]]
             }
         }
 
+        set from_round [llength [lsearch -all -exact [dict values $origin] round]]
         say "hold_buffers: $block_name, $total hold buffers, [dict size $names(4_cts)] after the tree\
             ($lost(4_cts) gone by 6_final), [expr {[dict size $names(5_1_grt)] - [dict size $names(4_cts)] + $lost(4_cts)}] at\
-            global route, $registers registers"
-        say [format "hold_buffers: area %.1f um2 (tree %.1f, route %.1f), leakage %.2f nW at TT and %.2f nW at SS" \
-            [expr {$buffer_area(tree) + $buffer_area(route)}] $buffer_area(tree) $buffer_area(route) \
-            [expr {($leakage_TT(tree) + $leakage_TT(route)) / 1000.0}] [expr {($leakage_SS(tree) + $leakage_SS(route)) / 1000.0}]]
-        say [format "hold_buffers: per repair, leakage at TT %.2f nW (tree) and %.2f nW (route)" \
-            [expr {$leakage_TT(tree) / 1000.0}] [expr {$leakage_TT(route) / 1000.0}]]
+            global route, $from_round in the hold round after the finish, $registers registers"
+        set area [lmap stage $origins {amount buffer_area $stage}]
+        set leakage_typical [lmap stage $origins {expr {[amount leakage_TT $stage] / 1000.0}}]
+        set leakage_slow [lmap stage $origins {expr {[amount leakage_SS $stage] / 1000.0}}]
+        say [format "hold_buffers: area %.1f um2 (tree %.1f, route %.1f, round %.1f), leakage %.2f nW at TT and %.2f nW at SS" \
+            [tcl::mathop::+ {*}$area] {*}$area [tcl::mathop::+ {*}$leakage_typical] [tcl::mathop::+ {*}$leakage_slow]]
+        say [format "hold_buffers: per repair, leakage at TT %.2f nW (tree), %.2f nW (route) and %.2f nW (round)" \
+            {*}$leakage_typical]
         say [format "hold_buffers: routed hold WNS at FF %.2f ps (flow's extraction, scan_en at 0)" [dict get $facts routed_hold_wns]]
         table "Buffers by endpoint class" by_class
         table "Buffers by launching and capturing clock" by_clocks
