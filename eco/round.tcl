@@ -81,9 +81,20 @@ foreach net [$block getNets] {
 remove_fillers
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7
-global_route -start_incremental
 
-# Instances touched so far, by kind, and the hold buffers that the swaps are charged with
+# The incremental route starts after the Vt swaps. A cell swapped for its twin of another Vt
+# keeps its footprint and pins, so its wires stay; with the route started, the router would
+# take them up and route them again.
+set incremental_route 0
+proc start_incremental_route {} {
+    if {!$::incremental_route} {
+        global_route -start_incremental
+        set ::incremental_route 1
+    }
+}
+
+# Instances touched so far, by kind, and the hold buffers that the swaps are charged with. A
+# resized cell that legalization moves counts twice, as in sign-off's frozen figures.
 proc touched_count {} {
     set resized 0
     set moved 0
@@ -101,7 +112,8 @@ proc touched_count {} {
         set state [dict get $::base_state $name]
         if {[lindex $state 0] ne [$master getName]} {
             incr resized
-        } elseif {[lrange $state 1 2] ne [$inst getLocation]} {
+        }
+        if {[lrange $state 1 2] ne [$inst getLocation]} {
             incr moved
         }
     }
@@ -185,22 +197,25 @@ proc hold_hops {pins bound} {
     return $hops
 }
 
-# Other cells of the same function and Vt, ordered by drive
+# Other cells of the same function and Vt, ordered by drive. Each corner has its own copy of a
+# library cell; the slow corner's is read.
+proc library_cell {name} {
+    lindex [get_lib_cells $name] 0
+}
 set library_cells [dict create]
 foreach lib_cell [get_lib_cells *] {
     set name [get_name $lib_cell]
     if {[regexp {^(.+)x(p?[0-9]+[p0-9]*f?)_ASAP7_75t_(SL|L|R)$} $name -> family drive vt]} {
-        dict lappend library_cells "$family $vt" [list $name [get_property $lib_cell area]]
+        dict set library_cells "$family $vt" $name [get_property $lib_cell area]
     }
 }
 proc larger_cell {master} {
     if {![regexp {^(.+)x(p?[0-9]+[p0-9]*f?)_ASAP7_75t_(SL|L|R)$} $master -> family drive vt]} {
         return ""
     }
-    set area [get_property [get_lib_cells $master] area]
-    foreach item [lsort -index 1 -real [dict get $::library_cells "$family $vt"]] {
-        lassign $item name larger_area
-        if {$larger_area > $area && ![get_property [get_lib_cells $name] dont_use]} {
+    set area [get_property [library_cell $master] area]
+    foreach {name larger_area} [lsort -stride 2 -index 1 -real [dict get $::library_cells "$family $vt"]] {
+        if {$larger_area > $area && ![get_property [library_cell $name] dont_use]} {
             return $name
         }
     }
@@ -336,11 +351,19 @@ proc restore {state} {
     }
 }
 
+# Passes in order; ECO_PASSES may name fewer, for a trial of one kind alone
+set pass_kinds {"Vt swap" "sizing"}
+if {[info exists ::env(ECO_PASSES)] && $::env(ECO_PASSES) ne ""} {
+    set pass_kinds [split $::env(ECO_PASSES) ,]
+}
 if {$setup_short} {
     set pass 0
-    foreach kind {"Vt swap" "sizing"} {
+    foreach kind $pass_kinds {
         if {[llength [short_ends]] == 0} {
             break
+        }
+        if {$kind ne "Vt swap"} {
+            start_incremental_route
         }
         incr pass
         set state [snapshot]
@@ -374,6 +397,7 @@ if {$setup_short} {
 # margin. The resizer's own hold repair, given one endpoint 0.1 ps short on the derivative,
 # inserted 961 buffers and resized 457 cells across the block.
 set hold_short [expr {[worst_slack -min -corner fast] < $hold_margin}]
+start_incremental_route
 if {$hold_short} {
     set index 0
     foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 \
