@@ -124,11 +124,13 @@ eco-start: $(FLOW_DIR)/final.def
 .PHONY: eco-c-picture
 eco-c-picture: runs/routed$(BLOCK_SUFFIX)_c.png
 
-runs/routed$(BLOCK_SUFFIX)_c.png: $(ECO_C_DIR)/final.def flow/picture.tcl
+runs/routed$(BLOCK_SUFFIX)_c.png: $(ECO_C_DIR)/final.def flow/picture.tcl scripts/mark_picture.py
 	grep -h "^eco: " $(ECO_C_DIR)/reports/round_1.log | sed -n 's/^eco: [^,]*, \(resized\|added\|moved\) \([^ ]*\) .*$$/\2/p' \
 		| sort -u > $(ECO_C_DIR)/reports/changed_cells.txt
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF_IN=$(abspath $(ECO_C_DIR)/final.def) \
-		PICTURE_RESOLUTION=0.24 PICTURE_OUT=$(abspath $@) PICTURE_MARKS=$(abspath $(ECO_C_DIR))/reports/changed_cells.txt \
+		PICTURE_RESOLUTION=0.24 PICTURE_OUT=$(abspath $(ECO_C_DIR))/reports/routed.png \
+		PICTURE_MARKS=$(abspath $(ECO_C_DIR))/reports/changed_cells.txt \
 		openroad -no_splash -exit flow/picture.tcl > $(ECO_C_DIR)/reports/picture.log 2>&1 \
 		|| { tail -n 20 $(ECO_C_DIR)/reports/picture.log; exit 1; }
-	grep -h "^picture:" $(ECO_C_DIR)/reports/picture.log
+	$(PYTHON) scripts/mark_picture.py --image $(ECO_C_DIR)/reports/routed.png \
+		--marks $(ECO_C_DIR)/reports/routed.png.marks --output $@
