@@ -881,3 +881,62 @@ chains without error. The chains are stitched twice, as the base's (Scan),
 and their order is in ``fornax_lnk8_scan_chains.txt`` of revision A's views
 and ``fornax_lnk8_b_scan_chains.txt`` of stepping B's, which are the same
 order.
+
+Stepping C
+----------
+
+Stepping C is a 1.15 GHz grade of both blocks, ``fornax_lnk_c`` and
+``fornax_lnk8_c``, with ``clk_core`` at 869 ps in the functional mode. It
+is taken from each block's routed revision A database by a timing ECO
+under stepping B's rules, and everything that the sections above say of
+revision A holds for it, at 869 ps. The base's round found nothing to
+mend, so its stepping C database is its revision A database. The
+derivative's round swapped five logic cells for their SLVT twins, which
+keep their footprints, so its pins, outline and wires are revision A's.
+
+Every slice of a chip, and every chip of one event stream, must run at
+one grade. The halo links count cycles from the event, and a stepping C
+chip beside a stepping B chip sends its halo strobes about 270 cycles
+after the event, 234.6 ns at 869 ps against 254.6 ns at 943 ps. They then
+arrive about 23 cycles apart, both edge tracks count as missing and a
+clone across the boundary is sent twice (Fornax-LNK design review, C-5).
+
+At 869 ps the port budgets, as shares of the period, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Share
+     - Maximum delay outside the block
+   * - ``pix_data``, ``pix_valid``, ``pix_last``
+     - in
+     - 50%
+     - 434.5 ps
+   * - ``pix_ready``
+     - out
+     - 50%
+     - 434.5 ps
+   * - ``trk_data``, ``trk_valid``
+     - out
+     - 45%
+     - 391.05 ps
+   * - halo, ``scan_en``, ``scan_in``, ``scan_out``
+     - in and out
+     - 40%
+     - 347.6 ps
+
+The ring ports and the shift mode keep their 10 ns clocks and budgets,
+and the resets must reach every flop within 869 ps in the functional
+mode. The clock trees are revision A's, so the insertion delays of
+Insertion delay and hold and of Derivative insertion delay and hold hold
+for stepping C. Hold does not depend on the period; the stepping C
+sign-offs give it in the runs (runs, stepping C).
+
+``make eco-c-views`` writes the views of a block's stepping C database
+into ``build/flow_c/views`` or ``build/flow8_c/views``, at 869 ps. Every
+file is named ``fornax_lnk_c`` or ``fornax_lnk8_c`` (for example
+``fornax_lnk8_c_slow.lib`` and ``fornax_lnk8_c_scan_chains.txt``), so that
+it cannot be taken for a revision A or B view, while the cell inside keeps
+the block's name. The scan chains are revision A's, in the same order.

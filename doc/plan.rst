@@ -763,12 +763,137 @@ voltage of one cell on the ``pix_valid`` fan-out and raised the WNS from
 changes nothing there, and the sign-off of stepping B at 943 ps gives
 +77.2 ps of setup and +14.4 ps of hold.
 
-The round reads the base's final database and parasitics, sets the clock
-nets dont_touch, repairs setup and then hold, lets only new and changed
-cells move, reroutes only their nets and puts the base's fill masters
-back. It stops with an error if it touched more than 3% of the logic
-instances. ``make eco`` runs it, and ``make eco-views eco-checks`` writes
-the views at 943 ps and measures skew and SLVT share on the result.
+The round (``eco/round.tcl``) reads the base's final database and
+parasitics, sets the clock nets dont_touch, repairs setup in passes and
+then hold, lets only new and resized cells move, reroutes only their nets
+and puts the base's fill masters back. Its period, margins and limit come
+from make variables, and its log lines name the level and the use:
+revision A's hold round after the finish, stepping B or stepping C.
+``make eco`` runs stepping B's round, and ``make eco-views eco-checks``
+writes the views at 943 ps and measures skew and SLVT share on the result.
+
+Stepping C
+----------
+
+Stepping C is a 1.15 GHz speed grade (869 ps), taken from the same routed
+revision A databases by the same round under stepping B's frozen rules.
+Its levels are ``fornax_lnk_c`` and ``fornax_lnk8_c``. Their limits are
+each block's revision A limits with ``clk_core`` at 0.869 ns in ``func``,
+so the port budgets become 434.5 ps (pixel), 391.1 ps (tracks) and
+347.6 ps (halo) outside the block. The cap is 3% of the logic instances,
+1,884 in the base and 2,463 in the derivative. ``make eco-c`` runs the
+round into ``build/flow_c`` and ``build/flow8_c``.
+
+Starting point
+~~~~~~~~~~~~~~
+
+Both databases were first timed at 869 ps as they stand, by the sign-off
+command's timing checks and by the flow's timing (``make eco-start``, which
+lists every endpoint under 60 ps with its path kind, unit and cells). Port
+paths and register paths are told apart, because the ``pix_valid``
+fan-out loses only half of a period cut and was the worst path at 943 ps.
+
+.. list-table:: Revision A layouts at 869 ps (runs, stepping C)
+   :header-rows: 1
+
+   * - At 869 ps
+     - Base
+     - Derivative
+   * - Sign-off, setup at SS, worst register path
+     - +33.9 ps
+     - +5.0 ps (wide counter carry)
+   * - Flow, setup at SS, register paths
+     - +18.7 ps, TNS 0
+     - -5.4 ps, TNS -16.3 ps
+   * - Flow, setup at SS, port paths (``pix_valid``)
+     - +51.1 ps
+     - +16.7 ps
+   * - Flow, setup at FF
+     - +210.3 ps
+     - +182.2 ps
+   * - Flow, hold at FF
+     - +16.8 ps
+     - +16.1 ps
+   * - Endpoints under 0 in the flow (cells on their paths)
+     - none
+     - 5 (77): four select and compare, one counter
+   * - Endpoints under 20 ps in the flow (cells)
+     - 1 (10)
+     - 44 (403), 9 of them pixel port paths
+
+The derivative's five failing endpoints are far fewer than the design
+review's worst case, in which all 768 select trees finish together: in the
+flow's timing only 44 endpoints lie within 20 ps of failing.
+
+Margins
+~~~~~~~
+
+The round reads the flow's timing, and sign-off decides. On the same
+layout at the same period, sign-off's setup slack on an endpoint is the
+flow's plus a gap g. On register paths at 869 ps the flow reads 7.2 to
+19.5 ps less than sign-off, on the five worst sign-off register endpoints of
+each block. The gap has two parts. Most of it is the extraction: timed
+with sign-off's parasitics instead of its own, the flow gains -0.8 to
++21.7 ps on each register endpoint under 60 ps (785 endpoints of both
+blocks, median +6.5 ps in the base and +7.9 ps in the derivative), the same
+at 943 ps, since the period does not enter. The rest, 0.0 to +8.1 ps on
+the ten endpoints compared and never negative, comes from sign-off timing
+each corner in a session of its own. At 943 ps sign-off's five worst paths per block are
+port paths, on which the whole gap is +1.6 to +7.0 ps.
+
+The least gap that every measured register endpoint keeps is therefore
+-0.8 ps. A Vt swap keeps the cell's footprint and pins, so the round makes
+its swaps before the incremental route starts, and they reroute nothing.
+A sized cell reroutes its nets. In a trial on the derivative with sizing
+alone (six cells sized, two of them moved by legalization, 21 nets
+rerouted), the flow read +2.2 ps before routing and +2.8 ps after routing
+and extraction, so the rerouting cost r was not above 0. A hold buffer
+reroutes only the short hop that it mends. The setup margin is then
+r - g = 0.8 ps, rounded up to 1 ps.
+
+The hold margin stays 10 ps at FF in the flow's timing, as in revision A's
+hold round and stepping B. The flow reads hold 2.0 to 2.4 ps higher than
+sign-off does (16.1 against 14.1 ps in the derivative, 16.8 against
+14.4 ps in the base), so a hop that a round mends to exactly 10 ps could
+read about 8 ps in sign-off. The round's buffers went well past 10 ps
+everywhere so far.
+
+Round
+~~~~~
+
+The round works in passes on the endpoints under the setup margin at SS.
+A pass takes the cells on their paths, those on the most such paths first,
+and keeps a change only where it gains setup slack through the cell.
+Registers, clock gates, SRAMs and the tree are left alone. The first pass
+swaps LVT and RVT cells for their SLVT twins, which keep the footprint,
+so no cell moves and no wire changes. The second sizes cells up and is
+legalized with every other cell locked. After each pass the round logs
+WNS and TNS (setup at SS, hold at FF) and the instances touched by kind,
+legalization's moves included. A change that would take the round past
+3% stops the pass, a pass that legalization takes past it is undone
+whole, and the round goes on from the last state within the limit, so a
+grade that cannot be reached still leaves a routed database.
+
+A Vt swap that gains d at SS costs about 0.55 d of hold at FF on every hop
+that the cell launches. Before a swap is kept, the hops that it launches
+with less than 10 ps plus 0.55 d of hold at FF are counted, each is
+charged one buffer against the cap, and the first sweep keeps only swaps
+that launch no such hop. Hold is then mended as in revision A's round,
+one endpoint at a time with a BUFx2 until it keeps 10 ps.
+
+The base keeps the margin as it stands (+18.7 ps of setup and +16.8 ps of
+hold in the flow's timing at 869 ps), so its round touches nothing and its
+stepping C is its revision A database, signed off at 869 ps. As in
+stepping B, the sign-off command refuses to compare that database with
+itself, so the frozen check and the goal that needs its figures stay open
+as faults of the command. The derivative's round swaps five cells in its
+first pass and ends there (runs, stepping C).
+
+Every slice of a chip, and every chip of one event stream, runs at one
+grade. The halo links count cycles from the event, and a stepping C chip
+beside a stepping B chip sends its halo strobes about 270 cycles after
+the event, 234.6 ns at 869 ps against 254.6 ns at 943 ps, so they would
+arrive about 23 cycles apart.
 
 Verification and sign-off
 -------------------------

@@ -66,7 +66,13 @@ The repair names its buffers ``hold<N>``, and the script stops on such a name
 that is not a buffer. ``3_place.odb`` holds none. The ones in ``4_cts.odb``
 (the same file as ``4_1_cts.odb``) came from the repair after the tree, and
 the rest of those in ``6_final.odb`` from the repair at global route, whose
-database holds all of them. None was removed by a later stage.
+database holds all of them. None was removed by a later stage. Since
+release 1.3 the count also takes the buffers of the hold round after the
+finish, named ``eco_hold_buffer_<N>``, as a third origin: on the base of
+the working build of commit 31edcbe it reads 1,601 buffers, 226 after the
+tree, 1,374 at global route and 1 in the hold round, and a buffer of no
+known origin fails the count (seen on a copy of the tables with one
+``hold<N>`` added to the final stage alone).
 
 On ``6_final.odb`` each chain of buffers is followed from its first buffer
 down to the pins that end it. A chain that ends on a gate (342 buffers of the
