@@ -930,9 +930,14 @@ At 869 ps the port budgets, as shares of the period, are:
 The ring ports and the shift mode keep their 10 ns clocks and budgets,
 and the resets must reach every flop within 869 ps in the functional
 mode. The clock trees are revision A's, so the insertion delays of
-Insertion delay and hold and of Derivative insertion delay and hold hold
-for stepping C. Hold does not depend on the period; the stepping C
-sign-offs give it in the runs (runs, stepping C).
+Insertion delay and hold and of Derivative insertion delay and hold are
+those of stepping C too: a mean ``clk_core`` arrival of 288.9, 205.8 and
+159.1 ps at SS, TT and FF in the base, and 318.0, 226.3 and 174.8 ps in
+the derivative. The stepping C sign-offs at 869 ps give every hold check
+inside the block at least 14.4 ps (base) and 14.1 ps (derivative) beyond
+the 8 ps hold uncertainty at FF in both modes, 27.5 and 22.3 ps at TT, and
+48.8 and 35.0 ps at SS, the same as revision A, so the 10 ps allowance for
+a chip top holds (runs, stepping C).
 
 ``make eco-c-views`` writes the views of a block's stepping C database
 into ``build/flow_c/views`` or ``build/flow8_c/views``, at 869 ps. Every

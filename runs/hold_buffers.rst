@@ -70,7 +70,9 @@ database holds all of them. None was removed by a later stage. Since
 release 1.3 the count also takes the buffers of the hold round after the
 finish, named ``eco_hold_buffer_<N>``, as a third origin: on the base of
 the working build of commit 31edcbe it reads 1,601 buffers, 226 after the
-tree, 1,374 at global route and 1 in the hold round, and a buffer of no
+tree, 1,374 at global route and 1 in the hold round, and on the
+derivative 1,976, of which 283 after the tree, 1,693 at global route and
+none in the hold round, and a buffer of no
 known origin fails the count (seen on a copy of the tables with one
 ``hold<N>`` added to the final stage alone).
 
