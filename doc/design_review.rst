@@ -350,3 +350,86 @@ on, and a response cleared by the reset). No such copy was made for R2-3.
      - ``core_reset``: an 8 ns reset stepped one core cycle at a time over
        53 offsets around the acknowledge of a read, never cleared data with
        a success status.
+
+The stepping C grade (1.15 GHz, 869 ps) had the same kind of review, of
+the plan's stepping C section against the requirements and both blocks'
+released layouts. Port budgets, limits, SLVT share, idle power, IR drop,
+clock-gate enables, shift mode, resets, crossings, latency and skew held.
+Five findings came out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - C-1
+     - From 980 to 943 ps both blocks lost exactly half of the 37 ps cut,
+       so the worst path at 943 ps is the ``pix_valid`` fan-out into the
+       pixel port register, whose input delay is half the period. An
+       expected start at 869 ps taken from it, and a margin taken from the
+       gap on it, measure the wrong path.
+     - medium
+     - Both layouts are timed at 869 ps before any round is designed, by
+       the sign-off command and by the flow, with port and register paths
+       apart, the endpoints under 0 and under the margin, and the cells on
+       their paths. The margin comes from the gap on register paths.
+     - ``make eco-start`` and a sign-off timing run of each revision A
+       layout at 869 ps (runs, stepping C, Starting point): register paths
+       are the worst in both blocks, +18.7 ps (base) and -5.4 ps
+       (derivative) in the flow, +33.9 and +5.0 ps in sign-off.
+   * - C-2
+     - The base keeps at least +14.1 ps at 869 ps and +16.8 ps of hold at
+       FF, so a margin from the correlation gap leaves its round nothing
+       to do, and the frozen check stops on a start equal to the final
+       layout, as in both stepping B levels.
+     - high
+     - The margin is derived from the gap and the cost of rerouting
+       (Fornax-LNK plan, Stepping C, Margins), 1 ps, never raised to make a
+       round act. The base keeps it, so its stepping C is its revision A
+       database signed off at 869 ps, open on the sign-off command's frozen
+       check and the goal that needs it.
+     - The base's round log at 869 ps (touched 0 of 62,823 instances) and
+       its stepping C sign-off (runs, stepping C; signoff/pending).
+   * - C-3
+     - The derivative's select trees finish together, so a round could
+       need more than the cap of 2,463 instances. The resizer has no
+       instance limit, and a round that ends over the cap writes no
+       database, so an unreachable grade leaves no layout, figure or view.
+     - high
+     - The round works in passes (Vt swaps first, then sizing), counts the
+       touched instances after each one with legalization's moves, stops a
+       pass before the cap, undoes a pass that legalization takes past it,
+       and writes the best database within 3%.
+     - The derivative's round log with its count after the pass (5 of
+       2,463). The same round with the cap set to 3 instances stopped its
+       pass at the fourth swap and wrote a routed database with 3, and a
+       sizing pass that legalization took past a cap of 7 was undone whole
+       (runs, stepping C, Passes and the cap).
+   * - C-4
+     - Hold at FF is +14.1 ps (derivative) and +14.4 ps (base) against the
+       10 ps kept for a chip top, and a swap that gains d at SS costs about
+       0.55 d at FF on every hop that its cell launches. Swaps on shared
+       stage drivers could then need hold buffers inside the same 3%.
+     - medium
+     - Before a swap is kept, the hops that the cell launches with less
+       than 10 ps plus 0.55 d of hold at FF are counted and charged one
+       buffer each against the cap, and the first sweep takes only swaps
+       that launch no such hop.
+     - The derivative's five swaps charged no hop. Hold in the stepping C
+       sign-offs, both modes: +14.4 ps at FF and +48.8 ps at SS (base),
+       +14.1 and +35.0 ps (derivative) (runs, stepping C).
+   * - C-5
+     - A stepping C chip beside a stepping B chip of the same event stream
+       sends its halo strobes about 270 cycles after the event, 234.6 ns
+       at 869 ps against 254.6 ns at 943 ps, so they arrive about 23
+       cycles apart, both edge tracks count as missing, and clones across
+       the boundary are sent twice.
+     - low
+     - Every slice of a chip and every chip of one event stream runs at
+       one grade. The integration notes give the 869 ps port figures.
+     - None in the block. The Fornax-LNK integration notes state the rule
+       (Stepping C).

@@ -294,6 +294,47 @@ One row per run that decided something. Timing is at the slow corner and
      - 0
      - as above
 
+   * - `Stepping C, starting point and rounds <stepping_c.rst>`_, working
+       build
+     - d476e06 to c731949
+     - revision A of both blocks timed at 869 ps by sign-off (timing checks
+       only) and the flow; both rounds, routed; the derivative's whole
+       sign-off (SIGNOFF PASS, 29 passed) and the base's (SIGNOFF OPEN on
+       frozen and goals)
+     - at 869 ps before: base +18.7 (flow), +33.9 (sign-off); derivative
+       -5.4 (flow), +5.0 (sign-off). After: derivative +3.4 (flow), +17.0
+       (sign-off)
+     - derivative before -16.3 (flow), after 0
+     - base +14.4, derivative +14.1 (FF, sign-off)
+     - 0, and one gcell edge in the derivative
+     - 0
+     - base 9,564, derivative 12,395
+
+   * - `Release 1.3, make signoff <release_1_3.rst>`_, clean clone
+     - 8db9255
+     - GDS and views of all six levels; whole sign-off of each with
+       --record: SIGNOFF PASS for ``fornax_lnk`` and ``fornax_lnk8_c``, OPEN
+       for ``fornax_lnk_b`` and ``fornax_lnk_c`` on frozen and goals;
+       ``fornax_lnk8`` and ``fornax_lnk8_b`` not run again (release 1.2's
+       DEFs, whose sign-offs stand); build 2 hours 14 minutes
+     - 980 ps: base +108.3, derivative +79.0; 943 ps: base B +89.8,
+       derivative B +60.5; 869 ps: base C +33.9, derivative C +17.0
+       (sign-off)
+     - 0
+     - base +14.4, derivative +14.1 (FF, sign-off, every level)
+     - 0, and one gcell edge in the derivative
+     - 0
+     - base 9,564, derivative 12,395
+   * - `Release 1.3, release run <release_1_3.rst>`_
+     - 8db9255
+     - release bars on ``fornax_lnk8_c``: SIGNOFF PASS, 30 passed, in 39 minutes 45 seconds
+     - derivative C +17.0 (869 ps)
+     - 0
+     - +14.1
+     - 0, and one gcell edge
+     - 0
+     - 12,395
+
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision. It is written by ``signoff run --record`` and is not edited
 by hand.

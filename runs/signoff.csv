@@ -50,6 +50,24 @@ fornax_lnk8_b,setup_slack_ns,0.060524
 fornax_lnk8_b,synth_cells,71851
 fornax_lnk8_b,timed_endpoints,75819
 fornax_lnk8_b,wire_length_um,743512
+fornax_lnk8_c,bench_cycles_per_event,256
+fornax_lnk8_c,bench_latency_cycles,273
+fornax_lnk8_c,bench_sustained_end_ns,199792
+fornax_lnk8_c,bench_sustained_start_ns,187510
+fornax_lnk8_c,cell_area_um2,12395
+fornax_lnk8_c,core_area_um2,40183.8
+fornax_lnk8_c,die_area_um2,41072.3
+fornax_lnk8_c,eco_instances_pct,0.00609006
+fornax_lnk8_c,excepted_endpoints,970
+fornax_lnk8_c,exceptions,13
+fornax_lnk8_c,hold_slack_ns,0.014122
+fornax_lnk8_c,max_delays_ns,10.869
+fornax_lnk8_c,period_ns,0.869
+fornax_lnk8_c,power_mw,25.6446
+fornax_lnk8_c,setup_slack_ns,0.017033
+fornax_lnk8_c,synth_cells,71851
+fornax_lnk8_c,timed_endpoints,75819
+fornax_lnk8_c,wire_length_um,743512
 fornax_lnk_b,bench_cycles_per_event,256
 fornax_lnk_b,bench_latency_cycles,272
 fornax_lnk_b,bench_sustained_end_ns,199792
@@ -67,3 +85,20 @@ fornax_lnk_b,setup_slack_ns,0.089762
 fornax_lnk_b,synth_cells,55595
 fornax_lnk_b,timed_endpoints,59706
 fornax_lnk_b,wire_length_um,564100
+fornax_lnk_c,bench_cycles_per_event,256
+fornax_lnk_c,bench_latency_cycles,272
+fornax_lnk_c,bench_sustained_end_ns,199792
+fornax_lnk_c,bench_sustained_start_ns,187510
+fornax_lnk_c,cell_area_um2,9564.07
+fornax_lnk_c,core_area_um2,35006.2
+fornax_lnk_c,die_area_um2,35835.7
+fornax_lnk_c,excepted_endpoints,970
+fornax_lnk_c,exceptions,13
+fornax_lnk_c,hold_slack_ns,0.014418
+fornax_lnk_c,max_delays_ns,10.869
+fornax_lnk_c,period_ns,0.869
+fornax_lnk_c,power_mw,25.0862
+fornax_lnk_c,setup_slack_ns,0.033941
+fornax_lnk_c,synth_cells,55595
+fornax_lnk_c,timed_endpoints,59706
+fornax_lnk_c,wire_length_um,564100
