@@ -312,16 +312,15 @@ One row per run that decided something. Timing is at the slow corner and
 
    * - `Release 1.3, make signoff <release_1_3.rst>`_, clean clone
      - 8db9255
-     - GDS and views of all six levels; whole sign-off of each with
-       --record: SIGNOFF PASS for ``fornax_lnk`` and ``fornax_lnk8_c``, OPEN
+     - GDS and views of all six levels; whole sign-off with --record of
+       four: SIGNOFF PASS for ``fornax_lnk`` and ``fornax_lnk8_c``, OPEN
        for ``fornax_lnk_b`` and ``fornax_lnk_c`` on frozen and goals;
        ``fornax_lnk8`` and ``fornax_lnk8_b`` not run again (release 1.2's
        DEFs, whose sign-offs stand); build 2 hours 14 minutes
-     - 980 ps: base +108.3, derivative +79.0; 943 ps: base B +89.8,
-       derivative B +60.5; 869 ps: base C +33.9, derivative C +17.0
-       (sign-off)
+     - sign-off in this build: base +108.3 (980 ps), base B +89.8 (943 ps),
+       base C +33.9 and derivative C +17.0 (869 ps)
      - 0
-     - base +14.4, derivative +14.1 (FF, sign-off, every level)
+     - base +14.4 (A, B and C), derivative C +14.1 (FF, sign-off)
      - 0, and one gcell edge in the derivative
      - 0
      - base 9,564, derivative 12,395
