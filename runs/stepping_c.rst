@@ -180,6 +180,9 @@ and its stepping C database is its revision A database:
    eco: fornax_lnk_c stepping C at 869 ps, touched 0 of 62823 instances (0.00%, at most 1884), margins 1 ps setup and 10 ps hold already met
    eco: final DEF equals revision A's
 
+Its routed picture is therefore revision A's, ``runs/routed.png``, with no
+changed cell to mark.
+
 The derivative's round ended after its first pass. Each swap is a cell on
 the failing paths, those on most of them first, kept only where it gained
 setup slack through the cell and launched no hop under 10 ps plus 0.55
