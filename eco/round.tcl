@@ -42,9 +42,11 @@ proc physical_only {master} {
     return [expr {[$master getType] in {CORE_SPACER CORE_WELLTAP}}]
 }
 set base_state [dict create]
+set base_status [dict create]
 set fill_masters [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    dict set base_status [$inst getName] [$inst getPlacementStatus]
     if {[$master getType] eq "CORE_SPACER"} {
         dict set fill_masters [$master getName] 1
     }
@@ -312,17 +314,21 @@ proc keeps_place {inst} {
     set name [$inst getName]
     return [expr {[dict exists $::base_state $name] && [same_footprint [lindex [dict get $::base_state $name] 0] [[$inst getMaster] getName]]}]
 }
+# A kept cell that the flow left movable is locked for the legalization and then gets its
+# status back. The flow fixes the SRAMs, taps and clock gates (FIRM and LOCKED in the database,
+# FIXED in the DEF), and they keep that status: a later placement step must not move them. A new
+# or resized cell is a logic cell, PLACED as in the flow.
 proc legalize {} {
+    set locked {}
     foreach inst [$::block getInsts] {
-        if {[keeps_place $inst]} {
+        if {[keeps_place $inst] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
     detailed_placement
-    foreach inst [$::block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
 }
 
@@ -483,6 +489,44 @@ note [format "touched %d of %d instances (%.2f%%, at most %d): %d added, %d remo
     $added $removed $resized $swapped $moved [dict size $changed_nets]]
 if {$touched > $allowed} {
     utl::error FLW 981 "eco: $round_name touched more than $limit_pct% of the instances"
+}
+
+# Placement status: every instance that the round kept in place has the status that it had
+# before the round, and every new or resized cell is PLACED. Counted by kind of instance.
+proc status_kind {master} {
+    set name [$master getName]
+    if {[$master isBlock]} {
+        return SRAM
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+        return tap
+    } elseif {[string match ICG* $name]} {
+        return "clock gate"
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+        return fill
+    }
+    return logic
+}
+set status_counts [dict create]
+set status_changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    set status [$inst getPlacementStatus]
+    set kind [status_kind $master]
+    dict incr status_counts "$kind [expr {[$inst isFixed] ? {fixed} : {placed}}]"
+    if {$kind eq "fill"} {
+        continue
+    }
+    set kept [expr {[dict exists $base_status $name] && (![dict exists $base_state $name] || [keeps_place $inst])}]
+    set wanted [expr {$kept ? [dict get $base_status $name] : "PLACED"}]
+    if {$status ne $wanted} {
+        note "placement status of $name ([$master getName]) is $status, not $wanted"
+        incr status_changed
+    }
+}
+note "placement status: [join [lmap {key count} [lsort -stride 2 -index 0 $status_counts] {format {%s %d} $key $count}] {, }]"
+if {$status_changed} {
+    utl::error FLW 983 "eco: $round_name changed the placement status of $status_changed instances"
 }
 
 foreach net [dict values $changed_nets] {

@@ -135,6 +135,33 @@ if {!$west_flush || !$east_flush} {
     fail "the SRAM banks are not in the north-west and north-east corners of the core"
 }
 
+# Placement status: the flow fixes the SRAMs, the tap cells and the clock gates, and every later
+# step (the tree, the repairs, routing and each ECO round) must leave them fixed, so that no
+# placement step can move them
+set fixed_counts [dict create SRAM 0 tap 0 "clock gate" 0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq "fakeram_256x64"} {
+        set kind SRAM
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+        set kind tap
+    } elseif {[string match ICG* [$master getName]]} {
+        set kind "clock gate"
+    } else {
+        continue
+    }
+    if {[$inst isFixed]} {
+        dict incr fixed_counts $kind
+    } else {
+        fail "$kind [$inst getName] is [$inst getPlacementStatus], not fixed"
+    }
+}
+foreach kind {SRAM tap "clock gate"} {
+    if {[dict get $fixed_counts $kind] == 0} {
+        fail "no fixed $kind in the layout"
+    }
+}
+
 # Keep-outs: no standard cell within 2 um of an SRAM
 foreach sram $srams {
     set box [$sram getBBox]
@@ -375,6 +402,8 @@ if {[llength $lengths] == $chain_count && [tcl::mathfunc::min {*}$lengths] > 0} 
 
 puts [format "check_floorplan: core %.2f x %.2f um, %.1f%% utilized, %d SRAMs, %d scan flops on %d chains of %s" \
     $core_width $core_height $utilization [llength $srams] $scan_flops $chain_count [join [lsort -unique -integer $lengths] /]]
+puts [format "check_floorplan: fixed %d SRAMs, %d tap cells, %d clock gates" \
+    [dict get $fixed_counts SRAM] [dict get $fixed_counts tap] [dict get $fixed_counts "clock gate"]]
 if {[llength $failures]} {
     foreach failure [lrange $failures 0 49] {
         puts "check_floorplan: FAIL $failure"

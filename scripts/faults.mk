@@ -3,7 +3,8 @@
 # flow's variables, so that the entries name no build folder: `make BLOCK=NAME fault-...`.
 
 .PHONY: fault-slvt-everywhere fault-split-clock-vt fault-cut-scan-chain fault-ungated-clocks \
-	fault-base-outline check-slvt-as-built check-skew-as-built check-floorplan-as-built
+	fault-base-outline fault-sram-placed check-slvt-as-built check-skew-as-built check-floorplan-as-built \
+	check-floorplan-routed-as-built
 
 fault-slvt-everywhere:
 	sh tests/faults/slvt_everywhere.sh $(FLOW_DIR)/final.def
@@ -21,6 +22,9 @@ fault-ungated-clocks:
 fault-base-outline:
 	sh tests/faults/base_outline.sh $(FLOW_DIR)_base_outline $(FLOW_DIR)/place.def
 
+fault-sram-placed:
+	sh tests/faults/sram_placed.sh $(FLOW_DIR)/final.def
+
 # The checks on a layout that a fault has edited, which make must not build again
 check-slvt-as-built:
 	$(MAKE) --no-print-directory -o $(FLOW_DIR)/final.def check-slvt
@@ -30,3 +34,6 @@ check-skew-as-built:
 
 check-floorplan-as-built:
 	$(MAKE) --no-print-directory -o $(FLOW_DIR)/place.def check-floorplan
+
+check-floorplan-routed-as-built:
+	$(MAKE) --no-print-directory -o $(FLOW_DIR)/final.def check-floorplan-routed

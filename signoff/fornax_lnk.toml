@@ -64,3 +64,10 @@ command = "make idle-power"
 says = "idle_power: FAIL"
 needs = ["$flow/results/asap7/fornax_lnk/base/6_final.v", "$flow/results/asap7/fornax_lnk/base/6_final.spef"]
 release = true
+
+[[fault]]
+name = "sram_placed"
+build = "make fault-sram-placed"
+command = "make check-floorplan-routed-as-built"
+says = "check_floorplan: FAIL"
+needs = ["$flow/final.def"]

@@ -71,3 +71,10 @@ build = "make BLOCK=fornax_lnk8 fault-base-outline"
 command = "make BLOCK=fornax_lnk8 check-floorplan-as-built"
 says = "check_floorplan: FAIL"
 needs = ["$flow/place.def"]
+
+[[fault]]
+name = "sram_placed"
+build = "make BLOCK=fornax_lnk8 fault-sram-placed"
+command = "make BLOCK=fornax_lnk8 check-floorplan-routed-as-built"
+says = "check_floorplan: FAIL"
+needs = ["$flow/final.def"]
