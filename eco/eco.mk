@@ -4,11 +4,16 @@
 # also ends revision A's final stage, as its hold round.
 
 ECO_HOLD_CELL := BUFx2_ASAP7_75t_R
-ECO_HOLD_MARGIN_PS ?= 10
 ECO_LIMIT_PCT := 3
 
+# Hold margin of every round, at the fast corner in the flow's timing. Sign-off reads hold up to
+# 4.8 ps lower than the flow on the released layouts, and a hold buffer's rerouting costs up to
+# 0.2 ps, so an endpoint mended to 15 ps keeps the 10 ps allowance for a chip top in sign-off.
+# The derivation stands in the plan's stepping section.
+ECO_HOLD_MARGIN_PS ?= 15
+
 # Stepping B: 40 ps of setup keeps it about as far from failing as revision A is at 980 ps, for
-# a handful of instances. The 10 ps of hold is the allowance for timing inside a chip top.
+# a handful of instances.
 ECO_B_DIR := $(BUILD)/flow$(BLOCK_SUFFIX)_b
 ECO_B_PERIOD_PS := 943
 ECO_B_SETUP_MARGIN_PS ?= 40
@@ -95,12 +100,16 @@ eco-c-views: $(ECO_C_DIR)/final.def
 	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_C_DIR) VIEW_PERIOD_PS=$(ECO_C_PERIOD_PS) \
 		VIEW_FILE_NAME=$(ECO_VIEW_NAME_C) -o $(ECO_C_DIR)/final.def views
 
+# Each stepping's layout is held to the floorplan and scan targets too, as revision A's is: its
+# SRAMs, taps and clock gates fixed among them
 eco-checks: $(ECO_B_DIR)/final.def
-	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_B_DIR) -o $(ECO_B_DIR)/final.def check-skew check-slvt
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_B_DIR) -o $(ECO_B_DIR)/final.def check-skew check-slvt \
+		check-floorplan-routed
 
 # Stepping C also measures its idle power at 869 ps, on its own netlist and parasitics
 eco-c-checks: $(ECO_C_DIR)/final.def
-	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_C_DIR) -o $(ECO_C_DIR)/final.def check-skew check-slvt
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_C_DIR) -o $(ECO_C_DIR)/final.def check-skew check-slvt \
+		check-floorplan-routed
 	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_C_DIR) CHECK_DIR=$(BUILD)/checks$(BLOCK_SUFFIX)_c \
 		POWER_PERIOD_PS=$(ECO_C_PERIOD_PS) POWER_CORE_HALF_NS=$(ECO_C_CORE_HALF_NS) -o $(ECO_C_DIR)/final.def idle-power
 
@@ -134,3 +143,24 @@ runs/routed$(BLOCK_SUFFIX)_c.png: $(ECO_C_DIR)/final.def flow/picture.tcl script
 		|| { tail -n 20 $(ECO_C_DIR)/reports/picture.log; exit 1; }
 	$(PYTHON) scripts/mark_picture.py --image $(ECO_C_DIR)/reports/routed.png \
 		--marks $(ECO_C_DIR)/reports/routed.png.marks --output $@
+
+# Hold endpoints of a routed database (FLOW_DIR) at both corners, in the flow's timing as a round
+# reads it, at HOLD_PERIOD_PS (empty: revision A's 980 ps): every endpoint under HOLD_SLACK_PS,
+# with the flow's extraction or, where HOLD_SPEF_DIR names a sign-off run's parasitics folder,
+# with sign-off's. Written to build/hold<block>/, for the comparison with sign-off's timing
+# (scripts/hold_gap.py).
+HOLD_PERIOD_PS ?=
+HOLD_SLACK_PS ?= 60
+HOLD_SPEF_DIR ?=
+HOLD_TAG ?= $(notdir $(FLOW_DIR))_$(if $(HOLD_SPEF_DIR),signoff_spef,flow)
+HOLD_DIR := $(BUILD)/hold$(BLOCK_SUFFIX)
+
+.PHONY: eco-hold-points
+eco-hold-points:
+	$(call need_files,eco-hold-points,$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef)
+	mkdir -p $(HOLD_DIR)
+	$(FLOW_FILES_ENV) CLK_CORE_PERIOD_PS=$(HOLD_PERIOD_PS) BASE_RESULTS=$(abspath $(FLOW_RESULTS)) \
+		HOLD_SLACK_PS=$(HOLD_SLACK_PS) HOLD_SPEF_DIR=$(if $(HOLD_SPEF_DIR),$(abspath $(HOLD_SPEF_DIR))) \
+		HOLD_OUT=$(abspath $(HOLD_DIR))/$(HOLD_TAG).tsv \
+		$(call pnr_script,eco/hold_points.tcl,$(HOLD_DIR)/$(HOLD_TAG).log)
+	grep -h "^hold points:" $(HOLD_DIR)/$(HOLD_TAG).log
