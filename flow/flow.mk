@@ -130,8 +130,8 @@ $(FLOW_DIR)/route.def: $(FLOW_DIR)/grt.def $(ROUTE_SCRIPTS)
 final gds: $(FLOW_DIR)/final.def
 
 # After the finish, a hold round on the routed layout: each endpoint that keeps less than the
-# 10 ps hold allowance at the fast corner, in the flow's extraction, gets delay buffers one at a
-# time. It is the steppings' round (eco/round.tcl) at the sign-off period with no setup margin,
+# round's hold margin at the fast corner (ECO_HOLD_MARGIN_PS, in the flow's extraction) gets
+# delay buffers one at a time. It is the steppings' round (eco/round.tcl) at the sign-off period with no setup margin,
 # so that it mends hold only. Global route reads the long wires from the scan_in pins slower
 # than extraction does, so a hold miss there shows only once the layout is routed. A round that
 # touches nothing leaves the finish's files as they are.
@@ -149,8 +149,8 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/route.def $(FINAL_SCRIPTS) eco/round.tcl
 
 # Hand-off views of the final layout at its revision's period (VIEW_PERIOD_PS, empty for the
 # base's 980 ps): netlist, parasitics, GDS, constraints of each mode, abstract LEF, a timing model
-# of each corner, and the scan chains in shift order for the chip's test flow (one line a cell:
-# chain, instance, flop or latch). The files and the timing library are named VIEW_FILE_NAME (the
+# of each mode at each corner, and the scan chains in shift order for the chip's test flow (one
+# line a cell: chain, instance, flop or latch). The files and the timing library are named VIEW_FILE_NAME (the
 # block's name unless a revision gives its own); the cell keeps the block's name.
 VIEWS_DIR := $(FLOW_DIR)/views
 VIEW_PERIOD_PS ?=
@@ -159,6 +159,10 @@ VIEW_ENV = $(FLOW_FILES_ENV) CLK_CORE_PERIOD_PS=$(VIEW_PERIOD_PS) VIEW_NAME=$(VI
 VIEW_LIBS_slow = $(SYNTH_LIBS)
 VIEW_LIBS_typical = $(TYPICAL_TIMING_LIBS)
 VIEW_LIBS_fast = $(FAST_TIMING_LIBS)
+# Timing models of the functional mode keep the names of earlier releases (<name>_<corner>.lib);
+# those of the shift mode carry it (<name>_shift_<corner>.lib, library <name>_shift)
+VIEW_MODE_TAG_func :=
+VIEW_MODE_TAG_shift := _shift
 
 views: $(VIEWS_DIR)/$(VIEW_FILE_NAME).lef
 
@@ -168,10 +172,11 @@ $(VIEWS_DIR)/$(VIEW_FILE_NAME).lef: $(FLOW_DIR)/final.def flow/write_views.tcl c
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/$(VIEW_FILE_NAME).spef
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/$(VIEW_FILE_NAME).gds
 	cp $(FLOW_CHAIN_REPORT) $(VIEWS_DIR)/$(VIEW_FILE_NAME)_scan_chains.txt
-	sed '/^set_driving_cell/d' constraints/func.sdc > $(VIEWS_DIR)/func_without_drivers.sdc
-	$(foreach corner,slow typical fast,$(VIEW_ENV) VIEW=liberty VIEW_LIBS="$(VIEW_LIBS_$(corner))" \
-		VIEW_SDC=$(abspath $(VIEWS_DIR))/func_without_drivers.sdc VIEW_OUT=$(abspath $(VIEWS_DIR))/$(VIEW_FILE_NAME)_$(corner).lib \
-		$(call pnr_script,flow/write_views.tcl,$(VIEWS_DIR)/liberty_$(corner).log) &&) true
+	$(foreach mode,func shift,sed '/^set_driving_cell/d' constraints/$(mode).sdc > $(VIEWS_DIR)/$(mode)_without_drivers.sdc &&) true
+	$(foreach mode,func shift,$(foreach corner,slow typical fast,$(VIEW_ENV) VIEW=liberty VIEW_LIBS="$(VIEW_LIBS_$(corner))" \
+		VIEW_NAME=$(VIEW_FILE_NAME)$(VIEW_MODE_TAG_$(mode)) VIEW_SDC=$(abspath $(VIEWS_DIR))/$(mode)_without_drivers.sdc \
+		VIEW_OUT=$(abspath $(VIEWS_DIR))/$(VIEW_FILE_NAME)$(VIEW_MODE_TAG_$(mode))_$(corner).lib \
+		$(call pnr_script,flow/write_views.tcl,$(VIEWS_DIR)/liberty$(VIEW_MODE_TAG_$(mode))_$(corner).log) &&)) true
 	$(foreach mode,func shift,$(VIEW_ENV) VIEW=sdc VIEW_LIBS="$(SYNTH_LIBS)" VIEW_SDC=$(CURDIR)/constraints/$(mode).sdc \
 		VIEW_OUT=$(abspath $(VIEWS_DIR))/$(VIEW_FILE_NAME)_$(mode).sdc \
 		$(call pnr_script,flow/write_views.tcl,$(VIEWS_DIR)/sdc_$(mode).log) &&) true
