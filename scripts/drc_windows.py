@@ -2,13 +2,12 @@
 """Windows of the die that sign-off's DRC draws checked, found from the clips that each run kept.
 
 Each argument is a run's drc folder (window*.gds). The die is cut into 10 um windows, as many as
-fit each edge; a clip's window is the one under the centre of its local shapes.
+fit each edge, and a clip's window is the one that every shape of the clip touches.
 """
 import argparse
 import glob
 import math
 import os
-import statistics
 import sys
 
 import klayout.db as db
@@ -22,7 +21,8 @@ def stop(text):
 
 
 def clip_window(path):
-    """(die width, die height, centre x, centre y) of one clip, in um."""
+    """(die width, die height, leftmost right edge, rightmost left edge, lowest top edge, highest
+    bottom edge) over every shape of one clip, in um"""
     layout = db.Layout()
     layout.read(path)
     tops = layout.top_cells()
@@ -30,20 +30,36 @@ def clip_window(path):
         stop(f"{path}: {len(tops)} top cells")
     top = tops[0]
     die = top.dbbox()
-    centres_x = []
-    centres_y = []
+    edges = None
     for layer in layout.layer_indexes():
-        region = db.Region(top.begin_shapes_rec(layer))
-        if region.is_empty():
-            continue
-        box = region.bbox().to_dtype(layout.dbu)
-        # Rails, straps and the outline run across the die; the clip's own shapes do not
-        if box.width() < 2 * WINDOW_UM and box.height() < 2 * WINDOW_UM:
-            centres_x.append(box.center().x)
-            centres_y.append(box.center().y)
-    if len(centres_x) < 3:
-        stop(f"{path}: no local shapes to place the window by")
-    return die.width(), die.height(), statistics.median(centres_x), statistics.median(centres_y)
+        shapes = top.begin_shapes_rec(layer)
+        while not shapes.at_end():
+            box = shapes.shape().bbox().transformed(shapes.trans()).to_dtype(layout.dbu)
+            shapes.next()
+            # The outline spans the die and places nothing
+            if box == die:
+                continue
+            found = (box.right, box.left, box.top, box.bottom)
+            edges = found if edges is None else (min(edges[0], found[0]), max(edges[1], found[1]),
+                                                 min(edges[2], found[2]), max(edges[3], found[3]))
+    if edges is None:
+        stop(f"{path}: no shapes")
+    return (die.width(), die.height()) + edges
+
+
+def grid_index(low_limit, high_limit, pitch, count, path):
+    """The one window along an axis that every shape touches, with the least halo around it. The
+    clip keeps every shape that touches its window, so each shape's far edge lies past the
+    window's near edge."""
+    for step in range(0, 41):
+        halo = 0.25 * step
+        first = max(0, math.ceil((high_limit - halo) / pitch - 1 - 1e-9))
+        last = min(count - 1, math.floor((low_limit + halo) / pitch + 1e-9))
+        if first == last:
+            return first
+        if first < last:
+            stop(f"{path}: windows {first} to {last} all fit its shapes")
+    stop(f"{path}: no window fits its shapes within a 10 um halo")
 
 
 def main():
@@ -59,15 +75,15 @@ def main():
             stop(f"{folder}: no window clips")
         windows = set()
         for clip in clips:
-            width, height, x, y = clip_window(clip)
+            width, height, right, left, top, bottom = clip_window(clip)
             columns = math.ceil(width / WINDOW_UM)
             rows = math.ceil(height / WINDOW_UM)
             if grid is None:
                 grid = (columns, rows)
             elif grid != (columns, rows):
                 stop(f"{clip}: a die of {columns} x {rows} windows, not {grid[0]} x {grid[1]}")
-            column = int(x // (width / columns))
-            row = int(y // (height / rows))
+            column = grid_index(right, left, width / columns, columns, clip)
+            row = grid_index(top, bottom, height / rows, rows, clip)
             if (column, row) in windows:
                 stop(f"{clip}: window ({column}, {row}) drawn twice in one run")
             windows.add((column, row))
