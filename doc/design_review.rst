@@ -11,7 +11,8 @@ frozen RTL (runs, halo pins), and what that pass did not measure is marked
 so. Findings D8-1 to D8-4 come from the same kind of review of the
 eight-cell derivative ``fornax_lnk8`` (Fornax-LNK plan, Eight-cell
 derivative). Their fixes are as built for it, and their runs are the
-derivative's.
+derivative's. H-1 and H-2 are two gaps found when release 1.3 was read as a
+tape-out hand-off; their fixes are in release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -433,3 +434,36 @@ Five findings came out of it.
        one grade. The integration notes give the 869 ps port figures.
      - None in the block. The Fornax-LNK integration notes state the rule
        (Stepping C).
+   * - H-1
+     - The ECO round locked every kept cell for its legalization and then
+       set every locked cell to PLACED, so the SRAMs, tap cells and clock
+       gates that the flow had fixed left the round PLACED: in the base's
+       revision A since release 1.2 (its hold round added one buffer), in
+       both base steppings, which copy it, and in the derivative's
+       stepping C. A later placement step could move them, and the routed
+       floorplan check did not read placement status.
+     - high
+     - The round locks only cells that the flow left movable and gives
+       every kept instance its status back; new and resized cells are
+       PLACED, and the round stops if any other status changed. The
+       floorplan check holds every placed and routed layout, steppings
+       included, to fixed SRAMs, taps and clock gates.
+     - ``make check-floorplan-routed`` on all six final layouts, and the
+       fault ``sram_placed`` (one SRAM set to PLACED) in both blocks'
+       whole sign-offs. The final DEFs against release 1.3's: status words
+       only (runs, release 1.4).
+   * - H-2
+     - The round's hold margin (10 ps at FF in the flow's timing) was not
+       derived. The flow reads hold higher than sign-off does, so an
+       endpoint mended to the margin could keep less than the 10 ps
+       allowance for a chip top in sign-off. The C-4 charge used the same
+       10 ps.
+     - medium
+     - The margin is 10 ps plus the largest flow-to-sign-off gap at FF on
+       the released layouts (4.8 ps, over every endpoint under 25 ps of
+       both blocks in both modes) plus the largest rerouting cost of a
+       hold buffer (0.2 ps), so 15 ps, for every round and for the C-4
+       charge (Fornax-LNK plan, Stepping C, Hold margin).
+     - Every round run again with 15 ps in the build of release 1.4, and
+       hold at SS and FF in both modes in all six sign-offs (runs,
+       release 1.4).

@@ -395,6 +395,14 @@ are on M5, and pins on the west and east edges on M4, every group at least
 The abstract LEF blocks every layer from M1 to M9 over the whole outline,
 so no chip wire can be routed across the block.
 
+In every final layout, of both blocks and every revision, the SRAMs, the
+tap and end cells and the clock gates are FIXED in the DEF, and every
+other cell is PLACED. A chip flow that places or legalizes again around
+the block's cells (for an ECO of its own, say) must not move the fixed
+ones. Releases 1.2 and 1.3 left them PLACED in the base's layouts and in
+the derivative's stepping C, at the same places (Fornax-LNK design review,
+H-1); release 1.4 differs from 1.3 only in those status words.
+
 The block has one supply, ``VDD``, and its ground ``VSS``. Their pins are
 the pieces of the block's M9 straps (1.6 um wide, on a 10.8 um pitch) that
 lie under the chip's bumps, and the grid is fed there alone. The static IR
@@ -511,15 +519,24 @@ stepping B database if it is missing and writes the same views of it into
    * - Abstract LEF
      - ``build/flow/views/fornax_lnk.lef``
      - ``build/flow_b/views/fornax_lnk.lef``
-   * - Timing model, SS (0.63 V, 100 C)
+   * - Timing model, functional mode, SS (0.63 V, 100 C)
      - ``build/flow/views/fornax_lnk_slow.lib``
      - ``build/flow_b/views/fornax_lnk_slow.lib``
-   * - Timing model, TT (0.70 V, 25 C)
+   * - Timing model, functional mode, TT (0.70 V, 25 C)
      - ``build/flow/views/fornax_lnk_typical.lib``
      - ``build/flow_b/views/fornax_lnk_typical.lib``
-   * - Timing model, FF (0.77 V, 0 C)
+   * - Timing model, functional mode, FF (0.77 V, 0 C)
      - ``build/flow/views/fornax_lnk_fast.lib``
      - ``build/flow_b/views/fornax_lnk_fast.lib``
+   * - Timing model, shift mode, SS (0.63 V, 100 C)
+     - ``build/flow/views/fornax_lnk_shift_slow.lib``
+     - ``build/flow_b/views/fornax_lnk_shift_slow.lib``
+   * - Timing model, shift mode, TT (0.70 V, 25 C)
+     - ``build/flow/views/fornax_lnk_shift_typical.lib``
+     - ``build/flow_b/views/fornax_lnk_shift_typical.lib``
+   * - Timing model, shift mode, FF (0.77 V, 0 C)
+     - ``build/flow/views/fornax_lnk_shift_fast.lib``
+     - ``build/flow_b/views/fornax_lnk_shift_fast.lib``
    * - Constraints, functional mode
      - ``build/flow/views/fornax_lnk_func.sdc``
      - ``build/flow_b/views/fornax_lnk_func.sdc``
@@ -540,13 +557,56 @@ several corners loaded the fast model would get the slow clock-to-output. It is
 written from the routed parasitics and from the functional constraints
 with their driving cells removed, since a driving cell would add its delay
 to every arc from an input. That copy of the constraints stays in the
-folder as ``func_without_drivers.sdc``. No timing model is written for the
-shift mode.
+folder as ``func_without_drivers.sdc``. The shift mode has timing models of
+its own, written in the same way from the shift constraints without their
+driving cells (``shift_without_drivers.sdc``), so that a chip top can time
+its scan ports at the tester's 100 MHz. Their file names carry the mode,
+and the library inside is ``fornax_lnk_shift``; a top reads the models of
+one mode and one corner at a time.
+
+The two modes' models carry the same arcs on every port but one.
+``scan_en`` has no arc in the functional model, where it is held low, and
+setup and hold checks against both clocks in the shift model. The models of
+both blocks and of every revision give (``scripts/liberty_arcs.py`` on the
+views of the build of release 1.4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Arcs in both modes' models
+   * - ``pix_data``, ``pix_valid``, ``pix_last``, halo inputs,
+       ``scan_in``
+     - setup and hold against ``clk_core``
+   * - ``ring_in_data``, ``ring_in_valid``
+     - setup and hold against ``clk_ring``
+   * - ``rst_core_n``
+     - setup against ``clk_core``
+   * - ``rst_ring_n``
+     - setup against ``clk_ring``
+   * - ``pix_ready``, ``trk_data``, ``trk_valid``, halo outputs,
+       ``scan_out``
+     - clock to output from ``clk_core``
+   * - ``ring_out_data``, ``ring_out_valid``
+     - clock to output from ``clk_ring``
+   * - ``clk_core``, ``clk_ring``
+     - clock tree latency, minimum period and pulse width
+   * - ``scan_en``
+     - none in the functional model; setup and hold against ``clk_core``
+       and ``clk_ring`` in the shift model
 
 The two constraint files are the mode's constraints as read on the routed
 block and written out again, so the clocks are propagated and each port
 delay names the register clock pin of this layout that it is counted
 from. The driving cells and loads stay in them.
+
+Every whole sign-off checks the GDS with the kit's DRC deck on a fifth of
+the die's 10 um windows, always the same draw. For release 1.4 each
+distinct layout had three more draws (seeds 1 to 3), all without a marker
+beyond the classes that stock blocks break. With the default draw they
+checked 175 of the base's 384 windows (45.6% of the die) and 200 of the
+derivative's 425 (47.1%). The rest of the die has not been checked by
+the deck; a chip's own DRC run covers it.
 
 The views rest on the platform's SRAM model as follows:
 
@@ -556,7 +616,7 @@ The views rest on the platform's SRAM model as follows:
 * The GDS places the twelve SRAMs as references to ``fakeram_256x64`` but
   does not define that cell, because the platform has no layout for it.
   The memory's layout must be merged in under that name.
-* The three timing models were written with the SRAM's typical-only
+* The six timing models were written with the SRAM's typical-only
   timing. No port arc passes through an SRAM, because every port is
   registered at the pins, but the internal timing that the models take as
   met, the SRAM paths included, is an estimate (see SRAM estimates).
@@ -642,12 +702,18 @@ base's:
      - ``build/flow8/views/fornax_lnk8.gds``
    * - Abstract LEF
      - ``build/flow8/views/fornax_lnk8.lef``
-   * - Timing model, SS (0.63 V, 100 C)
+   * - Timing model, functional mode, SS (0.63 V, 100 C)
      - ``build/flow8/views/fornax_lnk8_slow.lib``
-   * - Timing model, TT (0.70 V, 25 C)
+   * - Timing model, functional mode, TT (0.70 V, 25 C)
      - ``build/flow8/views/fornax_lnk8_typical.lib``
-   * - Timing model, FF (0.77 V, 0 C)
+   * - Timing model, functional mode, FF (0.77 V, 0 C)
      - ``build/flow8/views/fornax_lnk8_fast.lib``
+   * - Timing model, shift mode, SS (0.63 V, 100 C)
+     - ``build/flow8/views/fornax_lnk8_shift_slow.lib``
+   * - Timing model, shift mode, TT (0.70 V, 25 C)
+     - ``build/flow8/views/fornax_lnk8_shift_typical.lib``
+   * - Timing model, shift mode, FF (0.77 V, 0 C)
+     - ``build/flow8/views/fornax_lnk8_shift_fast.lib``
    * - Constraints, functional mode
      - ``build/flow8/views/fornax_lnk8_func.sdc``
    * - Constraints, shift mode
@@ -675,12 +741,18 @@ never both.
      - ``build/flow8_b/views/fornax_lnk8_b.gds``
    * - Abstract LEF
      - ``build/flow8_b/views/fornax_lnk8_b.lef``
-   * - Timing model, SS (0.63 V, 100 C)
+   * - Timing model, functional mode, SS (0.63 V, 100 C)
      - ``build/flow8_b/views/fornax_lnk8_b_slow.lib``
-   * - Timing model, TT (0.70 V, 25 C)
+   * - Timing model, functional mode, TT (0.70 V, 25 C)
      - ``build/flow8_b/views/fornax_lnk8_b_typical.lib``
-   * - Timing model, FF (0.77 V, 0 C)
+   * - Timing model, functional mode, FF (0.77 V, 0 C)
      - ``build/flow8_b/views/fornax_lnk8_b_fast.lib``
+   * - Timing model, shift mode, SS (0.63 V, 100 C)
+     - ``build/flow8_b/views/fornax_lnk8_b_shift_slow.lib``
+   * - Timing model, shift mode, TT (0.70 V, 25 C)
+     - ``build/flow8_b/views/fornax_lnk8_b_shift_typical.lib``
+   * - Timing model, shift mode, FF (0.77 V, 0 C)
+     - ``build/flow8_b/views/fornax_lnk8_b_shift_fast.lib``
    * - Constraints, functional mode
      - ``build/flow8_b/views/fornax_lnk8_b_func.sdc``
    * - Constraints, shift mode
@@ -696,7 +768,7 @@ at 943 ps.
 
 What Hand-off views and SRAM estimates say of the base's views holds for
 both revisions. The GDS refers to ``fakeram_256x64`` without defining it, and the
-three timing models were written with the SRAM's typical-only timing, so
+six timing models were written with the SRAM's typical-only timing, so
 the internal timing that they take as met, the SRAM paths included, is an
 estimate.
 
@@ -942,6 +1014,7 @@ a chip top holds (runs, stepping C).
 ``make eco-c-views`` writes the views of a block's stepping C database
 into ``build/flow_c/views`` or ``build/flow8_c/views``, at 869 ps. Every
 file is named ``fornax_lnk_c`` or ``fornax_lnk8_c`` (for example
-``fornax_lnk8_c_slow.lib`` and ``fornax_lnk8_c_scan_chains.txt``), so that
+``fornax_lnk8_c_slow.lib``, ``fornax_lnk8_c_shift_slow.lib`` and
+``fornax_lnk8_c_scan_chains.txt``), so that
 it cannot be taken for a revision A or B view, while the cell inside keeps
 the block's name. The scan chains are revision A's, in the same order.

@@ -637,8 +637,9 @@ strips, so the wires from the pins run up to about 140 um. Global route put part
 than the routed wire on M4 and M6, so its hold came out at 9.1 ps at FF
 after routing. The final stage therefore ends with a hold round on the
 routed layout: stepping B's round script at the sign-off period with no
-setup margin, which gives each endpoint under the 10 ps allowance a
-``BUFx2`` until it keeps it. On the base it added one buffer; on the
+setup margin, which gives each endpoint under the round's hold margin
+(15 ps at FF in the flow's timing, derived under Stepping C, Hold margin)
+a ``BUFx2`` until it keeps it. On the base it added one buffer; on the
 derivative it touched nothing.
 
 Clock gating
@@ -851,12 +852,8 @@ and extraction, so the rerouting cost r was not above 0. A hold buffer
 reroutes only the short hop that it mends. The setup margin is then
 r - g = 0.8 ps, rounded up to 1 ps.
 
-The hold margin stays 10 ps at FF in the flow's timing, as in revision A's
-hold round and stepping B. The flow reads hold 2.0 to 2.4 ps higher than
-sign-off does (16.1 against 14.1 ps in the derivative, 16.8 against
-14.4 ps in the base), so a hop that a round mends to exactly 10 ps could
-read about 8 ps in sign-off. The round's buffers went well past 10 ps
-everywhere so far.
+The hold margin, 15 ps at FF in the flow's timing, is derived below
+(Hold margin).
 
 Round
 ~~~~~
@@ -876,10 +873,10 @@ grade that cannot be reached still leaves a routed database.
 
 A Vt swap that gains d at SS costs about 0.55 d of hold at FF on every hop
 that the cell launches. Before a swap is kept, the hops that it launches
-with less than 10 ps plus 0.55 d of hold at FF are counted, each is
-charged one buffer against the cap, and the first sweep keeps only swaps
-that launch no such hop. Hold is then mended as in revision A's round,
-one endpoint at a time with a BUFx2 until it keeps 10 ps.
+with less than the hold margin plus 0.55 d of hold at FF are counted,
+each is charged one buffer against the cap, and the first sweep keeps only
+swaps that launch no such hop. Hold is then mended as in revision A's
+round, one endpoint at a time with a BUFx2 until it keeps the margin.
 
 The base keeps the margin as it stands (+18.7 ps of setup and +16.8 ps of
 hold in the flow's timing at 869 ps), so its round touches nothing and its
@@ -888,6 +885,70 @@ stepping B, the sign-off command refuses to compare that database with
 itself, so the frozen check and the goal that needs its figures stay open
 as faults of the command. The derivative's round swaps five cells in its
 first pass and ends there (runs, stepping C).
+
+Hold margin
+~~~~~~~~~~~
+
+Every round (revision A's hold round, steppings B and C) reads hold at FF
+in the flow's timing, with both corners loaded and the flow's extraction,
+and mends each endpoint under its margin m. Sign-off times each mode and
+corner in a session of its own on its own extraction, and it must keep
+10 ps for a chip top. If sign-off reads an endpoint g lower than the flow,
+and routing a hold buffer's two nets costs the mended endpoint r, an
+endpoint mended to m keeps m - g - r, so m = 10 ps + g + r.
+
+We measured g on every hold endpoint under 25 ps of the three distinct
+released layouts (the base's revision A, which its steppings B and C
+share, the derivative's revision A, which its stepping B shares, and the
+derivative's stepping C), in both modes (``make eco-hold-points`` against
+each layout's sign-off timing tables, compared by ``scripts/hold_gap.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout (release 1.3 build of 8db9255)
+     - Endpoints under 25 ps at FF, each mode
+     - Gap g at FF, least / median / largest
+     - Extraction's share of g
+   * - base, revision A
+     - 3,229
+     - -3.6 / +0.5 / +4.8 ps
+     - -2.0 to +4.1 ps
+   * - derivative, revision A
+     - 4,295
+     - -4.4 / +0.6 / +4.2 ps
+     - -4.5 to +4.2 ps
+   * - derivative, stepping C
+     - 4,295
+     - -4.4 / +0.6 / +4.2 ps
+     - -4.5 to +4.2 ps
+
+Both modes give the same endpoints and figures, because the flow's
+constraints leave the scan enable free and sign-off's hold checks at FF
+are the same in both. The largest gaps are the base's east halo inputs
+(``halo_e_in_data[18]`` into ``east_pin_data[9]``: 26.8 ps in the flow,
+22.0 ps in sign-off, 4.1 ps of it extraction). No endpoint is under 25 ps
+at SS in either reading, where sign-off's least hold is 48.8 ps (base) and
+35.0 ps (derivative), and the gap there is at most +6.8 ps (derivative,
+``scan_in[6]`` into ``trk_data[66]``, under 40 ps), so SS stays more than
+20 ps above the allowance whatever a round does at FF.
+
+For r, the derivative's revision A round was run once into a scratch
+folder with a margin of 20 ps. It mended 14 endpoints with one buffer each
+and rerouted their 28 nets. Each mended endpoint read 0.5 ps more to
+0.2 ps less after routing and extraction than before routing, and no other
+endpoint lost more than 0.08 ps. The base's buffer of revision A (at
+``trk_data[25]``, from ``scan_in[4]``) read 24.5 ps before routing and
+24.6 ps after. So r is at most 0.2 ps, and m = 10 + 4.8 + 0.2 = 15.0 ps
+(``ECO_HOLD_MARGIN_PS``). The C-4 charge of a Vt swap uses the same
+margin.
+
+With 15 ps the rounds act as before on every released layout. The base's
+revision A round still mends only ``trk_data[25]`` (9.1 ps), and every
+other endpoint of that layout keeps at least 16.8 ps. The derivative's
+revision A keeps 16.1 ps, and both blocks' steppings B and the base's
+stepping C start from those layouts. The derivative's stepping C keeps
+16.1 ps after its Vt swaps.
 
 Every slice of a chip, and every chip of one event stream, runs at one
 grade. The halo links count cycles from the event, and a stepping C chip
