@@ -334,6 +334,46 @@ One row per run that decided something. Timing is at the slow corner and
      - 0
      - 12,395
 
+   * - `Hold margin <release_1_4.rst>`_, release 1.3's build
+     - 8db9255, with the scripts of 7a89113
+     - the flow's hold at FF and SS on the three distinct layouts, against
+       sign-off's (timing checks only for the derivative's revision A);
+       the derivative's round with a 20 ps margin into a scratch folder,
+       routed
+     - 
+     - 
+     - gap flow minus sign-off at FF up to +4.8 (base), +4.2
+       (derivative); trial +16.1 to +20.3 (flow), 14 buffers
+     - 
+     - 
+     - 
+   * - `Release 1.4, further DRC draws <release_1_4.rst>`_, release 1.3's
+       build
+     - 8db9255
+     - seeds 1, 2 and 3 of the drc check on each distinct layout, nine
+       runs, all passed
+     - 
+     - 
+     - 
+     - 
+     - 0 beyond the stock classes; 45.6% (base) and 47.1% (derivative) of
+       the die checked with the default draw
+     - 
+   * - `Release 1.4, make signoff <release_1_4.rst>`_, clean clone
+     - de77c8e
+     - GDS and views of all six levels, shift-mode models included; six
+       whole sign-offs with --record, two at a time: SIGNOFF PASS for
+       ``fornax_lnk``, ``fornax_lnk8`` and ``fornax_lnk8_c``, OPEN for
+       the three others on frozen and goals; build 2 hours 29 minutes
+     - as release 1.3: base +108.3 (980 ps), base B +89.8 (943 ps), base
+       C +33.9 and derivative C +17.0 (869 ps), derivative +79.0 (980 ps)
+       and B +60.5 (943 ps)
+     - 0
+     - base +14.4, derivative +14.1 (FF, sign-off, every level)
+     - 0, and one gcell edge in the derivative
+     - 0
+     - base 9,564, derivative 12,395
+
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision. It is written by ``signoff run --record`` and is not edited
 by hand.
