@@ -15,7 +15,7 @@ def port_group(name):
 
 
 def read_model(path):
-    """port group -> set of arc labels, and the cell's name"""
+    """port group -> set of arc labels of the one cell in the model"""
     try:
         text = open(path).read()
     except OSError as error:
