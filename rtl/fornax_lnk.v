@@ -57,7 +57,7 @@ module fornax_lnk #(
     wire                      rst_ring_sync_n;
     reg                       rst;
     wire                      rst_port;
-    wire                      rst_ring;
+    reg                       rst_ring;
 
     // loader
     wire [BITS-1:0]           buffer_a;
@@ -177,7 +177,10 @@ module fornax_lnk #(
     always @(posedge clk_core)
         rst <= rst_port;
 
-    assign rst_ring = ~rst_ring_sync_n;
+    // The ring node is reset through a register too, so that all of its flops, which take the
+    // reset through their D logic, see its assertion at the same clk_ring edge.
+    always @(posedge clk_ring)
+        rst_ring <= ~rst_ring_sync_n;
 
     // pixel buffers
     clock_gate u_gate_buffer_a (

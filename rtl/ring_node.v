@@ -102,7 +102,7 @@ module ring_node (
     end
 
     // packet framing
-    assign header_now = line_1_valid & ~in_packet & gap_seen & settled;
+    assign header_now = line_1_valid & ~in_packet & gap_seen;
 
     // The gap is watched at the pins during the reset too, so a packet can start in the first cycle after it.
     always @(posedge clk) begin
@@ -123,7 +123,8 @@ module ring_node (
         end
     end
 
-    // After a ring reset the core may still hold an acknowledge from before it.
+    // After a ring reset the core may still hold an acknowledge from before it, so the node takes
+    // packets at once but raises its next request only once that acknowledge has been seen low.
     always @(posedge clk) begin
         if (rst)
             settled <= ~acknowledge_sync;
@@ -208,12 +209,14 @@ module ring_node (
                         request_data <= {line_1_data, request_data[63:16]};
                         if (word_index == 2'd3) begin
                             state <= ASK;
-                            request <= 1'b1;
+                            request <= settled;
                         end
                     end
                 end
                 ASK: begin
-                    if (acknowledge_sync) begin
+                    if (~request) begin
+                        request <= settled;
+                    end else if (acknowledge_sync) begin
                         state <= RELEASE;
                         request <= 1'b0;
                         core_error <= response_error;

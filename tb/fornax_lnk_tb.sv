@@ -3229,6 +3229,59 @@ module fornax_lnk_tb;
       check_counter(REFUSED, expect_refused, {what, ": REFUSED"});
     endtask
 
+    // A ring reset of 2 ns, with no ring edge inside it, that falls after edge reset_edge - 1 of a
+    // HALO_WINDOW write, where edge 2 takes the header, so that some of them meet the core's
+    // acknowledge while it is up. The ring stays idle through the reset, and a header at the fourth
+    // edge after the pin rises, the first after the node's reset ends, must be answered once.
+    static task automatic short_reset_meets_acknowledge(input int reset_edge);
+      logic [15:0] reply;
+      logic [63:0] data;
+      logic [15:0] marker;
+      int          probe_back;
+      int          probe_edge;
+      string       what;
+      what = $sformatf("short ring reset after edge %0d of a HALO_WINDOW write", reset_edge);
+      marker = 16'h0a00 + 16'(reset_edge);
+      ring_flush({what, ": before"});
+      fork
+        ring_put(header_of(0, 0, 1, 0, 0, HALO_WINDOW), {48'h0, 16'(window)});
+        begin
+          wait_ring(reset_edge - 1);
+          #0.3;
+          rst_ring_n = 1'b0;
+          #2.0;
+          rst_ring_n = 1'b1;
+          probe_edge = 1;
+          while (probe_edge <= 3) begin
+            @(posedge clk_ring);
+            probe_edge++;
+          end
+          ring_put(header_of(0, 0, 1, 0, 0, DICT_ADDRESS), {48'h0, marker}, 5, 0, 1);
+        end
+      join
+      wait_ring(60);
+
+      // the write's response may have left before the reset
+      probe_back = 0;
+      while (rx_header.size() > 0) begin
+        reply = rx_header.pop_front();
+        data  = rx_data.pop_front();
+        void'(rx_cycle.pop_front());
+        if (reply === header_of(1, 0, 1, 0, 0, DICT_ADDRESS) && data === {48'h0, marker})
+          probe_back++;
+        else if (reply !== header_of(1, 0, 1, 0, 0, HALO_WINDOW) || data !== {48'h0, 16'(window)})
+          fail($sformatf("%s: packet %h %h came back", what, reply, data));
+      end
+      if (probe_back != 1)
+        fail($sformatf("%s: a header at edge %0d after rst_ring_n rose was answered %0d times", what,
+                       probe_edge, probe_back));
+      info($sformatf("%s: header at edge %0d answered %0d times", what, probe_edge, probe_back));
+      check_reg(DICT_ADDRESS, marker, 16'hffff, {what, ": DICT_ADDRESS"});
+      write_reg(DICT_ADDRESS, 16'(dict_pointer), 0, {what, ": DICT_ADDRESS back"});
+      check_reg(HALO_WINDOW, 16'(window), 16'hffff, {what, ": HALO_WINDOW"});
+      check_counter(REFUSED, expect_refused, {what, ": REFUSED"});
+    endtask
+
     // ring reset in mid-traffic
     static task automatic run_ring_reset();
       logic [15:0] value;
@@ -3276,11 +3329,11 @@ module fornax_lnk_tb;
                 rst_ring_n = 1'b1;
               end
               begin
-                // A DICT_ADDRESS write at the first, second or third edge after the pin rises, with
+                // A DICT_ADDRESS write at the first to the fourth edge after the pin rises, with
                 // the input low at the edge before, or later while the cut write still holds the line.
                 // Edge 0 is the current one, and a header driven at edge n - 1 arrives at edge n.
                 probe_edge = 1;
-                while (probe_edge <= (step + step / 3) % 3 || putting || ring_in_valid) begin
+                while (probe_edge <= (step + step / 4) % 4 || putting || ring_in_valid) begin
                   @(posedge clk_ring);
                   probe_edge++;
                 end
@@ -3305,14 +3358,14 @@ module fornax_lnk_tb;
             fail($sformatf("ring reset step %0d: packet %h %h came back", step, reply, data));
         end
 
-        // the node is in reset up to the second edge after the pin rises
-        if (probe_edge <= 2 && probe_back != 0)
+        // the node is in reset up to the third edge after the pin rises
+        if (probe_edge <= 3 && probe_back != 0)
           fail($sformatf("ring reset step %0d: a header at edge %0d after rst_ring_n rose was answered",
                          step, probe_edge));
-        if (probe_edge > 2 && probe_back != 1)
+        if (probe_edge > 3 && probe_back != 1)
           fail($sformatf("ring reset step %0d: a header at edge %0d after rst_ring_n rose was answered %0d times",
                          step, probe_edge, probe_back));
-        if (probe_edge > 2)
+        if (probe_edge > 3)
           address = marker;
         check_reg(DICT_ADDRESS, address, 16'hffff, $sformatf("ring reset step %0d, DICT_ADDRESS", step));
         dict_pointer = int'(address);
@@ -3329,6 +3382,10 @@ module fornax_lnk_tb;
                        probe_back > 0 ? "answered" : "not taken"));
         wait_ring(3);
       end
+
+      // short ring resets around the acknowledge of a write
+      for (int reset_edge = 5; reset_edge <= 12; reset_edge++)
+        short_reset_meets_acknowledge(reset_edge);
 
       // a ring reset in the middle of a passing packet, released before its last word
       for (int i = 0; i < 3 * event_count; i++)

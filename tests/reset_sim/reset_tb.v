@@ -138,7 +138,8 @@ module reset_tb;
         rst_core_n = 1'b1;
         rst_ring_n = 1'b1;
 
-        // every core register is out of reset from the third edge, the ring node's from the second
+        // every core register is out of reset from the third edge; the ring outputs are checked from
+        // the second ring edge, at which the node is still held in reset through its register
         repeat (3) @(posedge clk_core);
         core_settled = 1'b1;
     end
