@@ -76,8 +76,11 @@ set_output_delay {*}$ring_edge -min 0.0 $ring_outputs
 # Resets, asynchronous, so they have no input delay
 set reset_inputs [get_ports {rst_core_n rst_ring_n}]
 
-# Both resets are asserted asynchronously and reach flops with an asynchronous clear. Their
-# assertion is bounded by one core period, and their release is retimed by the synchronizers.
+# Each reset pin reaches only the asynchronous clears of its synchronizer's two flops. Every other
+# flop takes its reset through its D logic from a register behind the synchronizer on its own clock
+# (rst on clk_core, rst_ring on clk_ring), so those are ordinary paths of that clock, and only the
+# pixel port's ready gate takes the core synchronizer's output directly. The assertion at the clears
+# is bounded by one core period, and the release is retimed by the synchronizers.
 set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 
 # Removal at the asynchronous clears is not checked, because the synchronizers retime the release.
