@@ -207,8 +207,9 @@ inside the slice through a synchronizer in their own domain. A pulse of any
 length is taken, and both clocks must run during reset. ``pix_ready`` falls
 as soon as ``rst_core_n`` falls. The core registers are reset from the
 second rising edge of ``clk_core`` after the pin falls to the third after it
-rises, and the ring node from the first rising edge of ``clk_ring`` after
-its pin falls to the second after it rises. No port takes a transfer while
+rises, and the ring node, through a register of its own behind the
+synchronizer, from the second rising edge of ``clk_ring`` after its pin
+falls to the third after it rises. No port takes a transfer while
 the logic behind it is in reset.
 
 A core reset of one slice keeps its SRAM contents, so the dictionary need
@@ -218,11 +219,11 @@ of its neighbours counts one missing halo strobe for it.
 
 A ring reset of one slice drops any packet inside its node, and the
 controller sees that packet as lost. After release the node takes a new
-packet once the core's acknowledge is down and ``ring_in_valid`` has been
-low, so a controller that keeps the ring idle through the reset may send a
-header at the third rising edge of ``clk_ring`` after ``rst_ring_n`` rises,
-the first after the node's reset ends. A word at the first or second edge
-is not taken. The outcome of a ring access that meets either reset is
+packet once ``ring_in_valid`` has been low, and raises its next request to
+the core only once the core's acknowledge is down, so a controller that
+keeps the ring idle through the reset may send a header at the fourth
+rising edge of ``clk_ring`` after ``rst_ring_n`` rises, the first after the
+node's reset ends. A word at the first to the third edge is not taken. The outcome of a ring access that meets either reset is
 stated in the Fornax-LNK interface specification, Configuration ring and
 Resets.
 

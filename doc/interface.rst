@@ -639,8 +639,9 @@ through a synchronizer in their own domain. A reset pulse of any length is
 taken, and the clocks run during reset. In the core, ``pix_ready`` falls as
 soon as ``rst_core_n`` falls, and every core register is reset from the
 second rising edge of ``clk_core`` after the pin falls to the third after
-it rises. In the ring node every register is reset from the first rising
-edge of ``clk_ring`` after the pin falls to the second after it rises.
+it rises. The ring node takes its reset through a register on ``clk_ring``
+as well, so every node register is reset from the second rising edge of
+``clk_ring`` after the pin falls to the third after it rises.
 
 A core reset alone stops the sweep and any clear, empties both pixel
 buffers, clears the pipeline, counters and registers to their reset values, and drops
@@ -654,14 +655,14 @@ within two ring cycles and discards any packet in the node. A request that
 the node had raised falls, and the core completes that handshake without
 performing anything more, so no access is half done or repeated.
 
-The node's reset ends at the second rising edge of ``clk_ring`` after
+The node's reset ends at the third rising edge of ``clk_ring`` after
 ``rst_ring_n`` rises. A word that arrives at that edge or earlier is not
 taken, because the logic behind the port is still in reset. After the reset
-ends the node waits for the core's acknowledge to be down and for
-``ring_in_valid`` to be low before it takes a new packet. It watches
-``ring_in_valid`` during its reset, so a header at the first edge after the
-reset ends (the third after the pin rises) is taken if the input was low at
-the edge before.
+ends the node takes a new packet once ``ring_in_valid`` has been low, and
+raises its next request to the core only once the core's acknowledge is
+down. It watches ``ring_in_valid`` during its reset, so a header at the
+first edge after the reset ends (the fourth after the pin rises) is taken if
+the input was low at the edge before.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``pix_ready`` is low during a core reset, and the ring node neither takes nor

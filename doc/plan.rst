@@ -723,9 +723,14 @@ In the core, the synchronizer's output drives only two loads: the gate that
 forces ``pix_ready`` low at once, and one register that fans the reset out
 to every other core flop and to every clock gate enable. The core registers
 are therefore reset from the second rising edge of ``clk_core`` after the
-pin falls to the third after it rises. The ring node takes its
-synchronizer's output directly and is reset from the first rising edge of
-``clk_ring`` after the pin falls to the second after it rises.
+pin falls to the third after it rises. The ring node's flops, too, take
+the reset through their D logic, so the ring's synchronizer drives one
+register on ``clk_ring`` that resets the whole node, and every node flop
+sees the assertion at the same edge. The node is reset from the second
+rising edge of ``clk_ring`` after the pin falls to the third after it
+rises. It takes a header at the first edge after that, and raises its next
+request only once the core's acknowledge, which may still be up from before
+the reset, has been seen low.
 
 What a reset of each domain alone does at the ports, including a ring
 access that meets a core reset, is stated in the Fornax-LNK interface
@@ -1017,10 +1022,14 @@ by ``+test``:
        ring read
    * - ``ring_reset``
      - ring resets at 16 points of a write in mid-traffic. An access at the
-       first or second ring edge after ``rst_ring_n`` rises must not be
-       taken, and one at the third must be taken and answered once. Resets
-       released in mid-packet, with a register-write header among the data
-       words, must leave nothing performed and nothing passed on.
+       first to the third ring edge after ``rst_ring_n`` rises must not be
+       taken, and one at the fourth must be taken and answered once. Resets
+       of 2 ns with no ring edge inside them, falling after each of edges 4
+       to 11 of a ``HALO_WINDOW`` write, some of them while the core's
+       acknowledge is up, each followed by a header at the fourth edge that
+       must be answered once. Resets released in mid-packet, with a
+       register-write header among the data words, must leave nothing
+       performed and nothing passed on.
 
 The Fornax-LNK design review lists every review finding with the run or
 check that covers it.
