@@ -84,8 +84,9 @@ cycle of latency, and the largest setting of 3 gives 274 cycles, under the
 limit of 280. A chip boundary therefore gets 3 cycles in all, for its link
 stages and the offset between the chips' sources.
 
-A restarted slice needs no extra window. From the first event that it takes
-with the others, it sends in the same cycle as its neighbours.
+A restarted slice needs no extra window once its ``HALO_WINDOW`` is written
+again. From the first event that it takes with the others, it sends in the
+same cycle as its neighbours.
 
 Halo pin order
 ~~~~~~~~~~~~~~
@@ -170,7 +171,8 @@ nodes pass unchanged.
 Dictionary loads use broadcast writes, which every node performs. Such a
 packet comes back with the error bit ORed over all nodes, so a set error
 bit says that some node refused, and each node's ``REFUSED`` counter tells
-which. Broadcast reads are refused. A full load is a broadcast write of
+which, except for a packet that a busy node returned or one that met a core
+reset, which no counter shows. Broadcast reads are refused. A full load is a broadcast write of
 ``DICT_ADDRESS`` followed by 3,072 broadcast writes of ``DICT_WORD``, whose
 address increments after each access. At power-up the SRAMs hold unknown
 words, so the controller must load every word, or clear the dictionary
@@ -188,8 +190,8 @@ cycles (400 ns). A full dictionary load therefore takes at least
 
 Note that a refused dictionary access leaves ``DICT_ADDRESS`` unchanged,
 while a performed one increments it. After a broadcast ``DICT_WORD`` write
-that comes back with the error bit, or a packet that never comes back, the
-slices' word addresses may differ. The controller must then write
+that comes back with the error bit, a packet that never comes back, or a
+core reset of a slice, the slices' word addresses may differ. The controller must then write
 ``DICT_ADDRESS`` again by broadcast before it repeats the word.
 
 Clocks and resets
@@ -212,9 +214,11 @@ synchronizer, from the second rising edge of ``clk_ring`` after its pin
 falls to the third after it rises. No port takes a transfer while
 the logic behind it is in reset.
 
-A core reset of one slice keeps its SRAM contents, so the dictionary need
-not be loaded again. After release ``run`` is clear, and the controller sets
-it again over the ring. The restarted slice then drops one event, and each
+A core reset of one slice keeps its SRAM contents, but returns every
+register to its reset value and stops a clear. After release the controller
+writes ``HALO_WINDOW`` again where the slice does not use 1 and then sets
+``run``, and it repeats a load or a clear that the reset met, the load from
+its write of ``DICT_ADDRESS``. The restarted slice then drops one event, and each
 of its neighbours counts one missing halo strobe for it.
 
 A ring reset of one slice drops any packet inside its node, and the

@@ -217,9 +217,7 @@ pipeline was idle, slices that take an event in the same cycle sweep it in
 the same cycles, also after one of them was reset or stopped.
 
 A source that answers ``pix_ready`` in the same cycle (a single slice with
-``pix_valid`` already high) can end an event at address 252, and so can a
-registered source whose first beat follows a beat that ended in a framing
-error at address 249. That sweep then starts one cycle late, in the cycle after address 255 of the running
+``pix_valid`` already high) can end an event at address 252. That sweep then starts one cycle late, in the cycle after address 255 of the running
 sweep, so the event takes one more cycle of latency and the running sweep
 is never cut short.
 
@@ -334,7 +332,7 @@ In every event, also when no track was found, ``halo_w_out_valid`` and
 with the unresolved tracks of cells 1 and ``PHI_CELLS`` on the data ports. The
 send cycle comes ``ceil(PHI_CELLS / 2) + 8`` cycles after the cycle in which
 the sweep presents address 255 (11 cycles with 6 cells, 12 with 8). The data ports hold
-their value until the next send.
+their value until the next send or a core reset.
 
 A neighbour strobe is taken when ``halo_x_in_valid`` is high at the rising
 edge ending cycle ``S + d`` with ``-w <= d <= w``, where ``w`` is
@@ -350,7 +348,7 @@ Output
 ------
 
 The resolved tracks leave on ``trk_data`` with a one-cycle ``trk_valid`` strobe,
-once per accepted event. ``trk_data`` holds its value until the next strobe.
+once per accepted event. ``trk_data`` holds its value until the next strobe or a core reset.
 The latency, from the cycle that takes an event's last beat to the cycle in
 which ``trk_valid`` is high, is ``268 + ceil(PHI_CELLS / 2) + w`` cycles for
 every arrival pattern of a source that keeps the admission rule: 271 to 274
@@ -408,8 +406,8 @@ except in these cases:
    * - request, not broadcast, hop count 0
      - performed, then sent on as a response: response bit set, error bit
        from the core, data words are the read data (a register's value in
-       bits 15:0 and zeros above, or the whole ``DICT_WORD``) or the
-       written data
+       bits 15:0 and zeros above, or the whole ``DICT_WORD``) or, for a
+       write, the packet's 64 data bits as they arrived
      - sent on as a response with the error bit set, not performed
    * - broadcast write
      - performed, then sent on with the error bit ORed with the core's
@@ -418,11 +416,13 @@ except in these cases:
      - passed on with the error bit set, not performed
      - same
 
-The node is busy from the header of a packet that it performs until that
-packet has left. A performed packet leaves once the handshake with the core
+The node is busy from the header of a packet that it performs until the
+cycle before that packet's last word is on ``ring_out_data``; a header on
+``ring_in_data`` in that cycle or later finds the node idle. A performed packet leaves once the handshake with the core
 has finished, no word is in the node, and ``ring_out_valid`` was low in the
-cycle before. If a word arrives in the first two cycles of that packet, the
-packet is cut after one or two words (the next node discards it) and sent
+cycle before. If a word is on ``ring_in_data`` in the cycle before the
+packet's first word is on ``ring_out_data``, or in that cycle, the packet is
+cut after one or two words (the next node discards it) and sent
 again whole once the node is empty. A controller that waits for each packet
 to come back around the ring before sending the next never meets a busy node
 or a cut packet.
@@ -450,7 +450,8 @@ During a core reset the acknowledge falls only once the request is down, so
 a handshake that the reset interrupts is finished normally afterwards. A
 request counts as already up at release when the core saw it up, and had not
 acknowledged it, in any cycle of its reset. A dictionary write that meets
-the reset is neither written nor acknowledged, and is refused after release.
+the reset is neither written nor acknowledged, and is answered with the
+error bit after release, without counting in ``REFUSED``.
 
 Registers
 ---------
@@ -603,9 +604,11 @@ core reset.
 
 The design is idle (``STATUS`` bit 5) when no sweep runs, both buffers are
 empty, no beat of an event has been taken and no mask stage or matcher holds
-masks. The bit is registered, so it follows the state one cycle late. Events
-use buffers A and B in turn, starting with A after a core reset, and a buffer counts as holding its event from
-the last beat until the last masks of its sweep have left every select
+masks. A loader that is discarding does not keep the design from being
+idle. The bit is registered, so it follows the state one cycle late. Events
+use buffers A and B in turn, starting with A after a core reset. An event
+dropped for a framing error takes no turn. A buffer counts as holding its
+event from the last beat until the last masks of its sweep have left every select
 stage. Register bits that the table does not name read 0 and are ignored on
 a write. A counter's captured high half reads 0 after reset.
 
@@ -645,7 +648,8 @@ as well, so every node register is reset from the second rising edge of
 
 A core reset alone stops the sweep and any clear, empties both pixel
 buffers, clears the pipeline, counters and registers to their reset values, and drops
-``pix_ready`` at once and ``trk_valid`` and the halo strobes within two cycles.
+``pix_ready`` at once and ``trk_valid`` and the halo strobes within two cycles,
+clearing ``trk_data`` and the halo data outputs to zero with the strobes.
 The SRAM contents survive. After release the loader expects a first beat
 (see the pixel stream) and ``run`` is clear. A ring access meets
 the core reset as stated under the configuration ring.
