@@ -451,11 +451,11 @@ The scan pins sit at the east end of the south edge.
      - 718
      - 2
      - not inverted
-   * - 1 to 7
+   * - 1 to 8
      - 718
      - 0
      - not inverted
-   * - 8 to 15
+   * - 9 to 15
      - 717
      - 0
      - inverted
@@ -469,9 +469,10 @@ full load takes 718 shift cycles, 7.18 us at 100 MHz.
 The chains are stitched twice. After placement the core is cut into
 sixteen vertical strips from west to east, chain 0 westmost, and each
 chain takes the flops of one strip, with both of its ends at the south
-edge. Chain 0 also carries the 193 flops of the ring node, clocked by
-``clk_ring``, as a segment after its first flop, entered through a lockup
-latch on ``clk_core`` and left through one on ``clk_ring``. Once the clock
+edge. Chain 0 also carries the 194 flops clocked by ``clk_ring``, the ring
+node's 193 and its reset register, as a segment after its first flop,
+entered through a lockup latch on ``clk_core`` and left through one on
+``clk_ring``. Once the clock
 tree is built, each chain is stitched again: it keeps its flops, its first
 and last flop and chain 0's ring segment, and walks its other flops clock
 gate by clock gate and leaf buffer by leaf buffer, so that almost every
@@ -942,16 +943,16 @@ routed derivative are:
      - 918
      - 2
      - not inverted
-   * - 1 to 8
+   * - 1 to 9
      - 918
      - 0
      - not inverted
-   * - 9 to 15
+   * - 10 to 15
      - 917
      - 0
      - inverted
 
-Chain 0 carries the 193 flops of the ring node, as in the base. A full load
+Chain 0 carries the 194 flops of the ring clock, as in the base. A full load
 takes 918 shift cycles, 9.18 us at 100 MHz. The lengths come from the scan
 flush of the routed netlist, which shifted a pattern through all sixteen
 chains without error. The chains are stitched twice, as the base's (Scan),

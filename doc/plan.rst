@@ -1208,10 +1208,10 @@ keep-out), against 24.9 um in the base. The pins follow the base's rules:
 Derivative scan and supplies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative has 14,681 scan flops on the same sixteen chains, nine of
-918 flops and seven of 917, stitched by location and again after the tree
-as in the base. Chain 0
-carries the 193 flops of the ring node between its two lockup latches. A
+The derivative has 14,682 scan flops on the same sixteen chains, ten of
+918 flops and six of 917, stitched by location and again after the tree
+as in the base. Chain 0 carries the 194 flops of the ring clock (the ring
+node's 193 and its reset register) between its two lockup latches. A
 full load takes 918 shift cycles, 9.18 us at 100 MHz.
 
 The power grid is the base's. The bumps follow the base's pattern laid over
