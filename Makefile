@@ -59,7 +59,7 @@ ci-fornax_lnk ci-fornax_lnk8: ci-%:
 # committed after them. A run that reaches a verdict leaves build/signoff/runs/NAME.done, so that
 # make signoff in the same build folder goes on with the runs that have none; the time, cores and
 # peak memory of each run are in build/signoff/runs/summary.txt. make release then applies the
-# release bars to the three levels that are signed off.
+# release bars to all six levels in the same way.
 BLOCK_RESULTS := final views check-floorplan check-floorplan-routed check-skew check-slvt reset-sim scan-sim \
 	idle-power
 
@@ -78,8 +78,11 @@ SIGNOFF_ARGS_full_c := signoff/fornax_lnk_c.toml -D base=$(BUILD)/flow -D flow=$
 SIGNOFF_ARGS_release8 := signoff/fornax_lnk8.toml -D flow=$(BUILD)/flow8 --release
 SIGNOFF_ARGS_release := signoff/fornax_lnk.toml -D flow=$(BUILD)/flow --release
 SIGNOFF_ARGS_release8_c := signoff/fornax_lnk8_c.toml -D base=$(BUILD)/flow8 -D flow=$(BUILD)/flow8_c --release
+SIGNOFF_ARGS_release_b := signoff/fornax_lnk_b.toml -D base=$(BUILD)/flow -D flow=$(BUILD)/flow_b --release
+SIGNOFF_ARGS_release8_b := signoff/fornax_lnk8_b.toml -D base=$(BUILD)/flow8 -D flow=$(BUILD)/flow8_b --release
+SIGNOFF_ARGS_release_c := signoff/fornax_lnk_c.toml -D base=$(BUILD)/flow -D flow=$(BUILD)/flow_c --release
 SIGNOFF_WHOLE := full8 full full8_c full_b full8_b full_c
-SIGNOFF_RELEASE := release8 release release8_c
+SIGNOFF_RELEASE := release8 release release8_c release_b release8_b release_c
 
 .PHONY: release signoff-runs
 signoff:
