@@ -390,11 +390,16 @@ Five findings came out of it.
      - high
      - The margin is derived from the gap and the cost of rerouting
        (Fornax-LNK plan, Stepping C, Margins), 1 ps, never raised to make a
-       round act. The base keeps it, so its stepping C is its revision A
-       database signed off at 869 ps, open on the sign-off command's frozen
-       check and the goal that needs it.
-     - The base's round log at 869 ps (touched 0 of 62,823 instances) and
-       its stepping C sign-off (runs, stepping C; signoff/pending).
+       round act. Where a layout keeps the margins, its stepping C
+       database is its revision A database, and the sign-off command's
+       frozen check and the goal that needs it stay open on it; the base's
+       layout of release 1.4 did so. The base's layout of release 1.5 keeps
+       -7.7 ps at 869 ps in the flow's timing, and its round swaps one cell.
+     - Release 1.4: the base's round log at 869 ps (touched 0 of 62,823
+       instances) and its stepping C sign-off, open on those two items
+       (runs, stepping C). Release 1.5: the round log (-7.7 ps before,
+       +3.9 ps after, touched 1 of 62,930) and the stepping C sign-off,
+       SIGNOFF PASS with the frozen check passed (runs, release 1.5).
    * - C-3
      - The derivative's select trees finish together, so a round could
        need more than the cap of 2,463 instances. The resizer has no
@@ -420,9 +425,13 @@ Five findings came out of it.
        than 10 ps plus 0.55 d of hold at FF are counted and charged one
        buffer each against the cap, and the first sweep takes only swaps
        that launch no such hop.
-     - The derivative's five swaps charged no hop. Hold in the stepping C
-       sign-offs, both modes: +14.4 ps at FF and +48.8 ps at SS (base),
-       +14.1 and +35.0 ps (derivative) (runs, stepping C).
+     - Release 1.4: the derivative's five swaps charged no hop, and hold
+       in the stepping C sign-offs was +14.4 ps at FF and +48.8 ps at SS
+       (base), +14.1 and +35.0 ps (derivative) (runs, stepping C).
+       Release 1.5: the base's one swap and the derivative's 35 charged no
+       hop, and hold in the stepping C sign-offs, both modes, is +17.7 ps
+       at FF and +43.4 ps at SS (base), +17.0 and +30.7 ps (derivative)
+       (runs, release 1.5).
    * - C-5
      - A stepping C chip beside a stepping B chip of the same event stream
        sends its halo strobes about 270 cycles after the event, 234.6 ns

@@ -245,8 +245,8 @@ A chip tree that balances the slices needs the insertion delay of each
 clock. The table gives the mean arrival at the registers, from the pin, in
 the sign-off of the routed base, and the earliest and latest sinks
 (registers and SRAM clock pins) from our skew script on the same layout
-(release 1.2, clean build of 4e930dc). The port budgets count from a
-register at this mean arrival. Stepping B has the same trees.
+(release 1.5, clean build of commit 51c3671). The port budgets count from
+a register at this mean arrival. Steppings B and C have the same trees.
 
 .. list-table::
    :header-rows: 1
@@ -256,25 +256,26 @@ register at this mean arrival. Stepping B has the same trees.
      - TT (ps)
      - FF (ps)
    * - ``clk_core``, mean
-     - 288.9
-     - 205.8
-     - 159.1
+     - 281.9
+     - 200.3
+     - 154.5
    * - ``clk_core``, earliest to latest sink
-     - 280.0 to 325.6
-     - 197.5 to 232.3
-     - 149.9 to 180.0
+     - 272.8 to 316.5
+     - 194.0 to 228.7
+     - 146.5 to 179.6
    * - ``clk_ring``, mean
-     - 142.1
-     - 101.7
-     - 79.0
+     - 140.7
+     - 100.8
+     - 78.5
 
-Every hold check inside the block closes with at least 14.4 ps beyond the
-8 ps hold uncertainty at the fast corner in both modes, 27.5 ps at the
-typical corner and 48.8 ps at the slow corner, at 980 ps. Stepping B's
-database is the same layout, and its sign-off at 943 ps gives the same
-hold, 14.4 ps at FF, 27.5 ps at TT and 48.8 ps at SS, in both modes.
+Every hold check inside the block closes with at least 17.7 ps beyond the
+8 ps hold uncertainty at the fast corner in both modes, 26.4 ps at the
+typical corner and 43.4 ps at the slow corner, at 980 ps (whole sign-off
+of release 1.5). Stepping B's layout differs from it in one cell swapped
+for its SLVT twin, and its sign-off at 943 ps gives the same hold,
+17.7 ps at FF, 26.4 ps at TT and 43.4 ps at SS, in both modes.
 Flat timing of a block inside a chip top has read hold 4 to 6 ps worse than
-the block alone, so the 10 ps allowance covers that, with 4.4 ps to spare
+the block alone, so the 10 ps allowance covers that, with 7.7 ps to spare
 in both revisions.
 
 Port budgets
@@ -574,7 +575,7 @@ The two modes' models carry the same arcs on every port but one.
 ``scan_en`` has no arc in the functional model, where it is held low, and
 setup and hold checks against both clocks in the shift model. The models of
 both blocks and of every revision give (``scripts/liberty_arcs.py`` on the
-views of the build of release 1.4):
+36 models of the build of release 1.5, clean clone of commit 51c3671):
 
 .. list-table::
    :header-rows: 1
@@ -640,8 +641,8 @@ that rest on it are estimates:
 * The SRAM read and write paths, and hold at the SRAM inputs at the fast
   corner.
 * The idle power, in which the twelve SRAMs' 1.55 mW of leakage counts
-  against 15% of the full-load standard-cell power. It is 10.32% on the
-  routed netlist with its parasitics.
+  against 15% of the full-load standard-cell power. It is 10.59% on the
+  routed netlist with its parasitics (``make idle-power``, release 1.5).
 * The static IR drop near the two SRAM corners, 0.63% of the supply on the
   routed slice.
 
@@ -877,10 +878,11 @@ the narrower base lacks. The pads land on 27 VDD and 24 VSS pieces of the
 M9 straps, which are the supply pins of the abstract LEF, and the IR
 analysis feeds each at three points as in the base (153 points).
 
-On this pattern the largest static drop in the routed derivative is 5.20 mV
-on VDD (0.743% of the supply), at the east bank's outer SRAM in the
-north-east corner, and 4.1 mV on VSS, in the sign-off of the build of commit
-ee326b8. Both rest on the assumed 1.6 mW per SRAM and are estimates.
+On this pattern the largest static drop in the routed derivative is 5.19 mV
+on VDD (0.742% of the supply), at the east bank's outer SRAM in the
+north-east corner, and 4.11 mV on VSS, in the whole sign-off of release 1.5
+(clean build of commit 51c3671). Both rest on the assumed 1.6 mW per SRAM
+and are estimates.
 
 Derivative insertion delay and hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -888,8 +890,8 @@ Derivative insertion delay and hold
 The timing models of the derivative include the insertion delay, as the
 base's do. The mean arrival at the registers comes from the sign-off of the
 routed derivative, and the earliest and latest sinks (registers and SRAM
-clock pins) from our skew script on the same layout (release 1.2, clean
-build of 4e930dc).
+clock pins) from our skew script on the same layout (release 1.5, clean
+build of commit 51c3671).
 
 .. list-table::
    :header-rows: 1
@@ -899,32 +901,35 @@ build of 4e930dc).
      - TT (ps)
      - FF (ps)
    * - ``clk_core``, mean
-     - 318.0
-     - 226.3
-     - 174.8
+     - 321.6
+     - 228.3
+     - 176.2
    * - ``clk_core``, earliest to latest sink
-     - 307.1 to 344.9
-     - 215.7 to 248.0
-     - 163.3 to 194.7
+     - 311.9 to 353.6
+     - 218.0 to 252.9
+     - 163.3 to 198.7
    * - ``clk_ring``, mean
-     - 135.7
-     - 98.9
-     - 77.9
+     - 154.1
+     - 110.7
+     - 86.1
 
-The core tree of the derivative is about 30 ps later at SS than the
+The core tree of the derivative is about 40 ps later at SS than the
 base's, so a chip tree must take these figures, not the base's.
 
-Every hold check inside the derivative closes with at least 14.1 ps beyond
-the 8 ps hold uncertainty at the fast corner in both modes, 22.3 ps at the
-typical corner and 35.0 ps at the slow corner, at 980 ps (sign-off). The
-10 ps allowance for a chip top is therefore kept with 4.1 ps to spare,
-against 1.2 ps in release 1.1, where 18 of the 20 worst hold paths at the
-fast corner were scan hops between clock gates. Stepping B is the same
-layout, and its sign-off at 943 ps gives the same hold, 14.1 ps at FF,
-22.3 ps at TT and 35.0 ps at SS, in both modes. The worst path at every
-corner runs from ``scan_in[9]`` to the scan input of
-``u_resolver.trk_data[115]``, the first flop of chain 9. The port budgets
-of stepping B are those of Port budgets at 943 ps.
+Every hold check inside the derivative closes with at least 17.0 ps beyond
+the 8 ps hold uncertainty at the fast corner in both modes, 24.9 ps at the
+typical corner and 30.7 ps at the slow corner, at 980 ps (whole sign-off of
+release 1.5). The 10 ps allowance for a chip top is therefore kept with
+7.0 ps to spare, against 1.2 ps in release 1.1, where 18 of the 20 worst
+hold paths at the fast corner were scan hops between clock gates. Stepping
+B's layout differs from it in 12 cells swapped for their SLVT twins, and
+its sign-off at 943 ps gives the same hold, 17.0 ps at FF, 24.9 ps at TT
+and 30.7 ps at SS, in both modes. The worst path at FF runs from
+``u_slice.u_handshake.access_data[58]`` to the write data of the west
+bank's first SRAM (an estimate, on the SRAM's typical-only timing), and at
+TT and SS from ``scan_in[6]`` to the scan input of
+``u_slice.u_resolver.trk_data[63]``. The port budgets of stepping B are
+those of Port budgets at 943 ps.
 
 Derivative scan
 ~~~~~~~~~~~~~~~
@@ -967,10 +972,10 @@ Stepping C is a 1.15 GHz grade of both blocks, ``fornax_lnk_c`` and
 ``fornax_lnk8_c``, with ``clk_core`` at 869 ps in the functional mode. It
 is taken from each block's routed revision A database by a timing ECO
 under stepping B's rules, and everything that the sections above say of
-revision A holds for it, at 869 ps. The base's round found nothing to
-mend, so its stepping C database is its revision A database. The
-derivative's round swapped five logic cells for their SLVT twins, which
-keep their footprints, so its pins, outline and wires are revision A's.
+revision A holds for it, at 869 ps. The base's round swapped one cell
+for its SLVT twin (the cell that its stepping B round swaps), and the
+derivative's round 35 (release 1.5). An SLVT twin keeps its cell's
+footprint, so the pins, outline and wires of both are revision A's.
 
 Every slice of a chip, and every chip of one event stream, must run at
 one grade. The halo links count cycles from the event, and a stepping C
@@ -1009,13 +1014,13 @@ The ring ports and the shift mode keep their 10 ns clocks and budgets,
 and the resets must reach every flop within 869 ps in the functional
 mode. The clock trees are revision A's, so the insertion delays of
 Insertion delay and hold and of Derivative insertion delay and hold are
-those of stepping C too: a mean ``clk_core`` arrival of 288.9, 205.8 and
-159.1 ps at SS, TT and FF in the base, and 318.0, 226.3 and 174.8 ps in
+those of stepping C too: a mean ``clk_core`` arrival of 281.9, 200.3 and
+154.5 ps at SS, TT and FF in the base, and 321.6, 228.3 and 176.2 ps in
 the derivative. The stepping C sign-offs at 869 ps give every hold check
-inside the block at least 14.4 ps (base) and 14.1 ps (derivative) beyond
-the 8 ps hold uncertainty at FF in both modes, 27.5 and 22.3 ps at TT, and
-48.8 and 35.0 ps at SS, the same as revision A, so the 10 ps allowance for
-a chip top holds (runs, stepping C).
+inside the block at least 17.7 ps (base) and 17.0 ps (derivative) beyond
+the 8 ps hold uncertainty at FF in both modes, 26.4 and 24.9 ps at TT, and
+43.4 and 30.7 ps at SS, the same as revision A, so the 10 ps allowance for
+a chip top holds (release 1.5).
 
 ``make eco-c-views`` writes the views of a block's stepping C database
 into ``build/flow_c/views`` or ``build/flow8_c/views``, at 869 ps. Every

@@ -639,8 +639,9 @@ after routing. The final stage therefore ends with a hold round on the
 routed layout: stepping B's round script at the sign-off period with no
 setup margin, which gives each endpoint under the round's hold margin
 (15 ps at FF in the flow's timing, derived under Stepping C, Hold margin)
-a ``BUFx2`` until it keeps it. On the base it added one buffer; on the
-derivative it touched nothing.
+a ``BUFx2`` until it keeps it. On the layouts of release 1.5 it adds one
+buffer in each block (hold at FF from +12.9 to +17.4 ps in the base and
+from +9.6 to +18.0 ps in the derivative, in the flow's timing).
 
 Clock gating
 ~~~~~~~~~~~~
@@ -767,7 +768,11 @@ the base is at 980 ps. On the first routed base it swapped the threshold
 voltage of one cell on the ``pix_valid`` fan-out and raised the WNS from
 +29.8 to +44.2 ps. The base of the closure run has +72.5 ps, so the round
 changes nothing there, and the sign-off of stepping B at 943 ps gives
-+77.2 ps of setup and +14.4 ps of hold.
++77.2 ps of setup and +14.4 ps of hold. The base of release 1.5 keeps
++29.3 ps at 943 ps in the flow's timing, and its round swaps one cell
+(+40.9 ps after); the derivative's starts at +14.6 ps and swaps 12
+(+40.5 ps), and their stepping B sign-offs give +43.8 ps (base) and
++41.5 ps (derivative) of setup at SS (runs, release 1.5).
 
 The round (``eco/round.tcl``) reads the base's final database and
 parasitics, sets the clock nets dont_touch, repairs setup in passes and
@@ -883,13 +888,16 @@ each is charged one buffer against the cap, and the first sweep keeps only
 swaps that launch no such hop. Hold is then mended as in revision A's
 round, one endpoint at a time with a BUFx2 until it keeps the margin.
 
-The base keeps the margin as it stands (+18.7 ps of setup and +16.8 ps of
-hold in the flow's timing at 869 ps), so its round touches nothing and its
-stepping C is its revision A database, signed off at 869 ps. As in
-stepping B, the sign-off command refuses to compare that database with
-itself, so the frozen check and the goal that needs its figures stay open
-as faults of the command. The derivative's round swaps five cells in its
-first pass and ends there (runs, stepping C).
+On the layouts of release 1.4 the base kept the margin as it stood
+(+18.7 ps of setup and +16.8 ps of hold in the flow's timing at 869 ps),
+so its round touched nothing, its stepping C was its revision A database,
+and the sign-off command, which refuses to compare a database with itself,
+left the frozen check and the goal that needs its figures open; the
+derivative's round swapped five cells in its first pass and ended there
+(runs, stepping C). On the layouts of release 1.5 the base starts at
+-7.7 ps and its round swaps one cell (+3.9 ps after), and the derivative
+starts at -41.2 ps and its round swaps 35 (+1.6 ps after), each in its
+first pass, with no hold hop charged (runs, release 1.5).
 
 Hold margin
 ~~~~~~~~~~~
@@ -1055,7 +1063,8 @@ level. Each of these scripts must be seen to fail once on a bad input, and
 one that cannot run fails.
 
 The routed figures below come from the closure run (runs, closure run), at
-980 ps unless a row says otherwise.
+980 ps unless a row says otherwise. Those of the layouts of release 1.5,
+the current ones, are in the status tables of the README (Status).
 
 .. list-table:: Targets
    :header-rows: 1
@@ -1093,7 +1102,8 @@ global placement with an equivalence check of its last netlist against the
 RTL, the command's early check on the placed design, and the floorplan
 check. The full build from a clean checkout to GDS, with the command and our
 scripts, runs outside CI. Until sign-off passes, each miss stands in
-signoff/pending with its figure.
+signoff/pending with its figure; in release 1.5 every level passes, and
+the project has no such list.
 
 RTL freeze
 ~~~~~~~~~~
@@ -1241,7 +1251,8 @@ does not yet hold it as a goal.
 The routed figures below come from the layout of commit ee326b8 and its
 sign-off, and the bench figures from the bench of commit 4c3d338 (runs,
 derivative layout and derivative sign-off), at 980 ps unless a row says
-otherwise.
+otherwise. Those of the layouts of release 1.5, the current ones, are in
+the status tables of the README (Status).
 
 .. list-table:: Targets of the derivative
    :header-rows: 1

@@ -373,6 +373,20 @@ One row per run that decided something. Timing is at the slow corner and
      - 0, and one gcell edge in the derivative
      - 0
      - base 9,564, derivative 12,395
+   * - `Release 1.5, the ring node's reset mended <release_1_5.rst>`_,
+       clean clone
+     - 51c3671
+     - new layouts of both blocks, every stepping's round, GDS and views
+       of all six levels, every own check passed; six whole sign-offs with
+       --record, two at a time: SIGNOFF PASS at every level, 29 passed;
+       builds 37 (base) and 48 minutes (derivative)
+     - base +50.8 (980 ps), base B +43.8 (943 ps), base C +6.8 (869 ps),
+       derivative +33.9 (980 ps), B +41.5 (943 ps), C +4.6 (869 ps)
+     - 0
+     - base +17.7, derivative +17.0 (FF, sign-off, every level)
+     - 0 (global route, both blocks)
+     - 0 beyond the stock classes (default draw)
+     - base 9,622, derivative 12,405
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision. It is written by ``signoff run --record`` and is not edited
