@@ -609,10 +609,13 @@ from. The driving cells and loads stay in them.
 
 Every whole sign-off checks the GDS with the kit's DRC deck on a fifth of
 the die's 10 um windows, always the same draw. For release 1.4 each
-distinct layout had three more draws (seeds 1 to 3), all without a marker
-beyond the classes that stock blocks break. With the default draw they
-checked 175 of the base's 384 windows (45.6% of the die) and 200 of the
-derivative's 425 (47.1%). The rest of the die has not been checked by
+distinct layout of that release had three more draws (seeds 1 to 3), all
+without a marker beyond the classes that stock blocks break; with the
+default draw they checked 175 of the base's 384 windows (45.6% of the die)
+and 200 of the derivative's 425 (47.1%). The five distinct layouts of
+release 1.5 (the base's steppings B and C are one layout) have had the
+default draw in their whole and release sign-offs and seeds 1 and 2,
+again without such a marker; seed 3 has not been run on them. The rest of the die has not been checked by
 the deck; a chip's own DRC run covers it.
 
 The views rest on the platform's SRAM model as follows:

@@ -379,13 +379,15 @@ One row per run that decided something. Timing is at the slow corner and
      - new layouts of both blocks, every stepping's round, GDS and views
        of all six levels, every own check passed; six whole sign-offs with
        --record, two at a time: SIGNOFF PASS at every level, 29 passed;
-       builds 37 (base) and 48 minutes (derivative)
+       six release runs: SIGNOFF PASS, 30 passed; builds 37 (base) and 48
+       minutes (derivative); DRC seeds 1 and 2 on the five distinct
+       layouts
      - base +50.8 (980 ps), base B +43.8 (943 ps), base C +6.8 (869 ps),
        derivative +33.9 (980 ps), B +41.5 (943 ps), C +4.6 (869 ps)
      - 0
      - base +17.7, derivative +17.0 (FF, sign-off, every level)
      - 0 (global route, both blocks)
-     - 0 beyond the stock classes (default draw)
+     - 0 beyond the stock classes (default draw, seeds 1 and 2)
      - base 9,622, derivative 12,405
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of

@@ -3,15 +3,17 @@ Release 1.5
 
 Release 1.5 mends two faults of the ring node's reset and lays out both
 blocks again, with every stepping's round, the project's own checks and
-the sign-off of all six levels on one build of a clean clone.
+the sign-off of all six levels on one build of a clean clone. Each block
+ran the steps of ``make signoff`` for itself, so that its sign-off runs
+could start as soon as its own build ended:
 
 .. code-block:: text
 
-   make -j2 results-fornax_lnk results-fornax_lnk8
-   make SIGNOFF_NAMES="full8 full full8_c full_b full8_b full_c" signoff-runs
+   make results-fornax_lnk
+   make build/signoff/runs/full.done build/signoff/runs/full_b.done build/signoff/runs/full_c.done
 
-Those are the two steps of ``make signoff``, run one after the other on
-the same build folder (Build and sign-off, below).
+and the same for ``fornax_lnk8`` with ``full8``, ``full8_b`` and
+``full8_c``, the two blocks side by side (Build and sign-off, below).
 
 The mend
 --------
@@ -55,7 +57,9 @@ write (which the bench's messages label 'after edge 5' to 'after edge
    * - both mends (fa6e8e1)
      - BENCH PASS, both blocks; also at 943 and 869 ps
 
-With both mends all twelve bench runs pass for both blocks.
+With both mends all twelve bench runs pass for both blocks; the bench
+check of each of the six whole sign-offs below ran them again on this
+build's RTL, with BENCH PASS in every run (16 of 16 items passed).
 
 Build and sign-off
 ------------------
@@ -273,9 +277,86 @@ is as the six ``--record`` runs wrote it.
 Release runs
 ------------
 
-The release runs of the six levels (``make release``) started on the
-same build folder after the whole runs; their results are not in this
-record yet.
+``make release`` applies the release bars (``--release``: nothing may be
+open, and the record check compares each level's figures with its rows
+of ``signoff.csv`` as the whole runs wrote them) to all six levels. Its
+runs went on the same build folder, one base run and one derivative run
+at a time on 7 cores each, the base's from 16:19 and the derivative's
+from 16:50, each block's one after another:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Ended
+     - Time, peak memory
+   * - ``fornax_lnk`` (``release``)
+     - SIGNOFF PASS, 30 passed; faults 6 of 6 (three planted only at a
+       release), record 19 of 19
+     - 17:06:45
+     - 47 min 6 s, 22.1 GB
+   * - ``fornax_lnk_b`` (``release_b``)
+     - SIGNOFF PASS, 30 passed; frozen 6 of 6, record 20 of 20
+     - 17:29:48
+     - 22 min 41 s, 19.3 GB
+   * - ``fornax_lnk_c`` (``release_c``)
+     - SIGNOFF PASS, 30 passed; frozen 6 of 6, record 20 of 20
+     - 17:53:06
+     - 23 min 18 s, 17.5 GB
+   * - ``fornax_lnk8`` (``release8``)
+     - SIGNOFF PASS, 30 passed; faults 7 of 7, record 19 of 19
+     - 17:52:49
+     - 62 min 22 s, 18.8 GB
+   * - ``fornax_lnk8_c`` (``release8_c``)
+     - SIGNOFF PASS, 30 passed; frozen 6 of 6, record 20 of 20
+     - 18:20:37
+     - 27 min 47 s, 22.8 GB
+   * - ``fornax_lnk8_b`` (``release8_b``)
+     - SIGNOFF PASS, 30 passed; frozen 6 of 6, record 20 of 20
+     - 18:48:40
+     - 28 min 3 s, 24.8 GB
+
+The machine's memory peaked at 42.3 GB, at 16:24, while the base's
+release run, the derivative's stepping C whole run, the first further
+DRC draw below and the pictures ran together. A first queue for these
+runs could have put two derivative runs side by side, which with peaks
+of up to 24 GB each would leave no room in 47 GB; it was stopped between runs
+and replaced by one queue for each block.
+
+Further DRC draws
+-----------------
+
+The drc check alone (``signoff run ... --only drc --seed N``, its own
+``--out``) ran on each of the five distinct layouts with seeds 1 and 2
+(the base's steppings B and C are one layout, so ``fornax_lnk_b`` stands
+for both). Each draw takes 77 of the base's 384 windows or 85 of the
+derivative's 425:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Seed 1
+     - Seed 2
+   * - ``fornax_lnk``
+     - PASS, 0 markers beyond the stock classes (55,437 in them), 45 min
+       on 1 core
+     - PASS, 0 (57,323), 45 min on 1 core
+   * - ``fornax_lnk_b`` and ``_c``
+     - PASS, 0 (55,437), 22 min on 2 cores
+     - PASS, 0 (57,323), 24 min on 2 cores
+   * - ``fornax_lnk8``
+     - PASS, 0 (66,035), 26 min on 2 cores
+     - PASS, 0 (67,811), 27 min on 2 cores
+   * - ``fornax_lnk8_b``
+     - PASS, 0 (66,035), 26 min on 2 cores
+     - PASS, 0 (67,811), 27 min on 2 cores
+   * - ``fornax_lnk8_c``
+     - PASS, 0 (66,035), 26 min on 2 cores
+     - PASS, 0 (67,811), 27 min on 2 cores
+
+Seed 3 has not been run on these layouts.
 
 Pictures
 --------
