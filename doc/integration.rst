@@ -615,8 +615,8 @@ default draw they checked 175 of the base's 384 windows (45.6% of the die)
 and 200 of the derivative's 425 (47.1%). The five distinct layouts of
 release 1.5 (the base's steppings B and C are one layout) have had the
 default draw in their whole and release sign-offs and seeds 1 and 2,
-again without such a marker; seed 3 has not been run on them. The rest of the die has not been checked by
-the deck; a chip's own DRC run covers it.
+again without such a marker; seed 3 has not been run on them. The rest of
+the die has not been checked by the deck; a chip's own DRC run covers it.
 
 The views rest on the platform's SRAM model as follows:
 
