@@ -1,4 +1,5 @@
-# Settings of the base's outline, width and hierarchy, for both revisions of fornax_lnk
+# Settings of the base's outline, width and hierarchy, and its buffer status bench, for both revisions of
+# fornax_lnk
 
 # The supplies are fed where the chip's bumps land: 16 um pads, each rail's on a 50 um grid and
 # the two rails 25 um apart, with three points along each M9 strap under a pad (the floorplan's
@@ -106,3 +107,13 @@ scheme = "reset"
 from = ["rst_ring_n"]
 to = ["u_reset_ring.stage_1", "u_reset_ring.stage_2"]
 reason = "the ring reset pin, asserted asynchronously and released through the ring's reset synchronizer"
+
+# The buffer status bench: STATUS bits 2 and 3 read over the ring while events stream, judged
+# against the windows in which the interface specification has a buffer hold its event. The
+# main bench reads STATUS while streaming without judging these bits. The first run takes a
+# ring at 2.9 ns so that several reads fall in each sweep, the second the specified 10 ns.
+[[extra_bench]]
+top = "buffer_status_tb"
+files = ["tests/buffer_status/buffer_status_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+events=12", "+ring_ns=10 +events=24"]
