@@ -1039,6 +1039,24 @@ by ``+test``:
        register-write header among the data words, must leave nothing
        performed and nothing passed on.
 
+A second bench, ``tests/buffer_status``, judges the two buffer bits of
+``STATUS``, which the main bench reads while events stream without judging
+them. It streams events back to back from a source that registers
+``pix_ready``, reads ``STATUS`` over the ring one access after another, and
+judges each read by the cycles between its header and its response: for
+each buffer the bit must be high in a read made from two cycles after the
+buffer's last beat to 258 cycles after it (the sweep starts in the third
+cycle after the last beat and lasts 256 cycles), and low in a read made
+after the tracks of the buffer's last event have left, or before its first
+event. Reads that touch the edge of either window are not judged, and the
+run fails when either buffer has fewer than three reads judged each way.
+It ends with ``STATUS`` at 0x0020 and ``EVENT_COUNT`` at the number of
+events. It runs twice, 12 events on a 2.9 ns ring and 24 events on the
+specified 10 ns ring. The sign-off takes it into its coverage and mutant
+checks beside the main bench, so a run of it that fails on the RTL fails
+both checks (``runs/buffer_status.rst``); a release run counts the main
+bench alone there.
+
 The Fornax-LNK design review lists every review finding with the run or
 check that covers it.
 

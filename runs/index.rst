@@ -389,6 +389,17 @@ One row per run that decided something. Timing is at the slow corner and
      - 0 (global route, both blocks)
      - 0 beyond the stock classes (default draw, seeds 1 and 2)
      - base 9,622, derivative 12,405
+   * - `Buffer status bench <buffer_status.rst>`_, working checkout
+     - ab4eb45
+     - RTL only: ``make bench`` for both blocks, PASS; with the release
+       fault of ``rtl/loader.v`` planted, coverage and mutants ERROR in
+       both blocks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision. It is written by ``signoff run --record`` and is not edited
