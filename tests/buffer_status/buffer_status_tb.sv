@@ -183,8 +183,9 @@ module buffer_status_tb;
     end
   end
 
-  task automatic transfer(input logic [15:0] header, input logic [15:0] data, output logic [15:0] reply,
-                          output logic [15:0] value, output longint sent_cycle, output longint reply_cycle);
+  task automatic transfer(input logic [15:0] header, input logic [15:0] data, output logic [15:0] value,
+                          output longint sent_cycle, output longint reply_cycle);
+    logic [15:0] reply;
     int waited;
     rx_done = 0;
     for (int w = 0; w < 5; w++) begin
@@ -219,16 +220,14 @@ module buffer_status_tb;
 
   task automatic read_reg(input logic [7:0] address, output logic [15:0] value, output longint from,
                           output longint to);
-    logic [15:0] reply;
-    transfer({3'b000, 1'b0, 4'h0, address}, 16'h0, reply, value, from, to);
+    transfer({3'b000, 1'b0, 4'h0, address}, 16'h0, value, from, to);
   endtask
 
   task automatic write_reg(input logic [7:0] address, input logic [15:0] data);
-    logic [15:0] reply;
     logic [15:0] value;
     longint from;
     longint to;
-    transfer({3'b001, 1'b0, 4'h0, address}, data, reply, value, from, to);
+    transfer({3'b001, 1'b0, 4'h0, address}, data, value, from, to);
     if (value !== data)
       fail($sformatf("write of %h to 0x%02h came back with data %h", data, address, value));
   endtask
@@ -241,7 +240,7 @@ module buffer_status_tb;
   task automatic judge(input logic [15:0] status, input longint from, input longint to);
     for (int x = 0; x < 2; x++) begin
       int k;
-      bit bit_now;
+      logic bit_now;
       string name;
       name = (x == 0) ? "A" : "B";
       bit_now = status[2 + x];
@@ -276,7 +275,6 @@ module buffer_status_tb;
     logic [15:0] count;
     longint      from;
     longint      to;
-    longint      drained;
     int          reads;
     void'($value$plusargs("events=%d", event_total));
     if (event_total < 4 || event_total > MAX_EVENTS) begin
@@ -303,7 +301,6 @@ module buffer_status_tb;
     write_reg(CONTROL, 16'h0001);
 
     reads = 0;
-    drained = -1;
     while (tracks < event_total) begin
       read_reg(STATUS, status, from, to);
       judge(status, from, to);
