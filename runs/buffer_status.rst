@@ -63,7 +63,9 @@ fault planted, with an empty build folder:
      - fault
      - ERROR in both, with the same message
 
-The bench alone, compiled with the RTL of each block and run from the
+``make bench`` on commit 6119be6 passes again for both blocks, with the
+same survivors. The bench alone of that commit (ab4eb45's, less an unused variable
+and an unread output), compiled with the RTL of each block and run from the
 simulator's command line at 0.98 ns, passes on the committed RTL (50
 reads in the first run, judged full 21 and 20 times and empty 23 and 21
 times for A and B in the base, 21, 20, 22 and 21 in the derivative; 30
@@ -75,13 +77,13 @@ reads in the second, 7, 6, 9 and 8 in both) and fails on four bad copies:
    * - Change to the RTL
      - Reads failed, first run / second run
    * - the fault above
-     - 19 / 7 in both blocks
+     - 18 / 7 in both blocks
    * - the same operator in ``release_now[1]`` (buffer B)
-     - 21 / 6, base
+     - 20 / 6, base
    * - buffer A's flag never cleared by a release
-     - 147 / 84, base
+     - 146 / 84, base
    * - bits 2 and 3 of ``STATUS`` swapped
-     - 81 / 26, base
+     - 80 / 26, base
 
 With ``+ring_ns=10 +events=4`` it fails on the committed RTL, as it
 should: only one read per buffer falls where it can be judged full, fewer
